@@ -1,0 +1,276 @@
+Hoverla-SHP interface specification
+===================================
+
+``hoverla_shp`` has a pixel stream input and output on ``pix_clk``, an
+AXI4-Lite register bus on ``cfg_clk``, one active-low reset per clock and the
+scan ports. Every output comes straight from a flip-flop. The arithmetic that
+turns input pixels into output pixels is defined in the Hoverla-SHP
+specification.
+
+Ports
+-----
+
+============================ ===== ===== ======== ===============================
+port                         dir   width clock    use
+============================ ===== ===== ======== ===============================
+``pix_clk``                  in    1              pixel clock, 125 MHz
+``cfg_clk``                  in    1              register clock, 62.5 MHz, rising
+                                                  edges aligned with ``pix_clk``
+``pix_rst_n``                in    1     pix_clk  pixel domain reset, active low
+``cfg_rst_n``                in    1     cfg_clk  register domain reset, active low
+``s_axis_tdata``             in    16    pix_clk  input pixel in bits [9:0]
+``s_axis_tvalid``            in    1     pix_clk
+``s_axis_tready``            out   1     pix_clk
+``s_axis_tuser``             in    1     pix_clk  start of frame
+``s_axis_tlast``             in    1     pix_clk  end of line
+``m_axis_tdata``             out   16    pix_clk  output pixel in bits [9:0]
+``m_axis_tvalid``            out   1     pix_clk
+``m_axis_tready``            in    1     pix_clk
+``m_axis_tuser``             out   1     pix_clk  start of frame
+``m_axis_tlast``             out   1     pix_clk  end of line
+``s_axil_aw*``, ``s_axil_w*`` in/out      cfg_clk  AXI4-Lite write, 12-bit address
+``s_axil_b*``                out         cfg_clk  write response
+``s_axil_ar*``, ``s_axil_r*`` in/out      cfg_clk  AXI4-Lite read, 32-bit data
+``scan_en``                  in    1              scan shift enable
+``test_mode``                in    1              test mode
+``scan_in``                  in    8              scan chain inputs
+``scan_out``                 out   8              scan chain outputs
+============================ ===== ===== ======== ===============================
+
+Input bits [15:10] of ``s_axis_tdata`` are ignored. Output bits [15:10] of
+``m_axis_tdata`` are 0. In functional operation ``scan_en`` and ``test_mode``
+are held low and ``scan_out`` is 0.
+
+Pixel input
+-----------
+
+A frame is a sequence of lines, each a sequence of beats, one pixel a beat. The
+first beat of a frame has TUSER set. The last beat of a line has TLAST set. The
+block accepts one beat per clock while ``s_axis_tready`` is high. Its
+geometry is the active ``WIDTH`` and ``HEIGHT``, loaded at the start of frame.
+
+``s_axis_tready`` is a register, so it follows the block's state one clock
+late. It is low:
+
+* during ``pix_rst_n`` and for up to 5 clocks after its release;
+* for 3 clocks after the beat that completes a line (the flush beats of the
+  right edge);
+* while a short line is being completed (see Stream errors);
+* while a start-of-frame beat waits for the previous frame to drain;
+* while the output FIFO has no room for another column of outputs in flight.
+
+With ``m_axis_tready`` high, a line of ``WIDTH`` pixels offered on consecutive
+clocks is accepted on consecutive clocks, so the block sustains one pixel per
+clock. The sensor timing of the product (1,920 pixels in 2,000 clocks a line)
+leaves 80 idle clocks per line, more than the 3 that the block needs.
+
+After the last line of a frame the block makes (``COARSE_ROWS`` - 1) / 2
+flush lines, each one line period after the previous line start, and then lets
+the pipeline drain. A start-of-frame beat that arrives before then is accepted
+into a one-entry register, after which ``s_axis_tready`` stays low until the
+frame can start. A source that cannot pause therefore needs at least
+(``COARSE_ROWS`` - 1) / 2 line periods plus 64 clocks of vertical blanking.
+A beat without TUSER that arrives between frames is discarded with
+``s_axis_tready`` high.
+
+Stream errors
+-------------
+
+Every malformed case still gives a complete ``WIDTH`` x ``HEIGHT`` output frame
+and sets a sticky bit in ``STATUS``.
+
+============ ================================ =====================================
+status bit   input case                       outcome
+============ ================================ =====================================
+SHORT_LINE   TLAST on pixel x < ``WIDTH`` - 1 the line is completed by repeating
+                                              pixel x, one per clock, with
+                                              ``s_axis_tready`` low
+LONG_LINE    a beat at x >= ``WIDTH`` within  the line ends after ``WIDTH``
+             a line                           pixels, and beats up to and
+                                              including the next TLAST are
+                                              discarded with ``s_axis_tready``
+                                              high
+SHORT_FRAME  TUSER on a beat while fewer than that beat and every later beat are
+             ``HEIGHT`` lines of the frame    discarded with ``s_axis_tready``
+             are complete                     high. A line in progress is
+                                              completed as a short line, the
+                                              missing lines repeat the last line
+                                              at the line period, then the
+                                              frame ends as usual. The first
+                                              TUSER beat after the pipeline has
+                                              drained starts the next frame
+UNFRAMED     a beat without TUSER while no    the beat is discarded with
+             frame is open                    ``s_axis_tready`` high
+============ ================================ =====================================
+
+A line is complete once it has ``WIDTH`` pixels, with or without TLAST. A
+missing TLAST therefore makes the next line's beats count as a long line until
+a TLAST arrives. The input of a short frame is discarded rather than held, so
+that a sensor that cannot pause loses at most the one frame that follows the
+fault.
+
+Pixel output
+------------
+
+The output carries exactly ``WIDTH`` x ``HEIGHT`` pixels per frame, row by row,
+with TUSER on pixel (0, 0) and TLAST on every pixel x = ``WIDTH`` - 1. It obeys
+the AXI4-Stream rules: once ``m_axis_tvalid`` is high, it and the payload stay
+unchanged until ``m_axis_tready`` is high. ``m_axis_tready`` may stay low for
+any time. The block then holds its input through ``s_axis_tready`` and loses
+no pixel.
+
+Output pixel (x, y) leaves ``LATENCY.CLOCKS`` clocks after input pixel
+(x, y + ``LATENCY.LINES``) was accepted, when that input line was offered
+without gaps and ``m_axis_tready`` stayed high. "Leaves" and "accepted" are
+the clock edges at which the respective handshakes complete. For the rows whose
+source line is a flush line or a repeated line, the acceptance time is the
+line start plus x, and each such line starts one line period after the previous
+line start. The line period is the number of clocks between the last two line
+starts accepted in the frame, or ``WIDTH`` + 3 where the frame had fewer than
+two.
+
+Register bus
+------------
+
+The register bus is AXI4-Lite with a 12-bit byte address and 32-bit data.
+Address bits [1:0] are ignored. The block takes one write at a time. It waits
+until both ``AWVALID`` and ``WVALID`` are high, raises ``AWREADY`` and
+``WREADY`` together for one clock, and then raises ``BVALID`` until
+``BREADY``. It takes the next write only after the response has completed, so
+the write strobe into the pixel domain always has a gap. Reads work the same
+way on AR and R. Reads and writes are independent.
+
+=================================== =============================================
+case                                outcome
+=================================== =============================================
+write to a read-write register      bytes with ``WSTRB`` set are written,
+                                    response OKAY
+write to ``STATUS``                 bits set in bytes with ``WSTRB`` set are
+                                    cleared, response OKAY
+write to a read-only register       ignored, response OKAY
+write or read to an unmapped        write ignored, read data 0, response SLVERR
+address
+read of a read-write register       the last value written (the shadow), not the
+                                    active value
+read and write of one register      the read returns the value from before the
+accepted on the same clock edge     write
+read of ``STATUS`` after a clear    a read accepted after the clear's write
+                                    response returns the cleared bits, unless
+                                    the event has happened again
+clear and a new event on one status the bit stays set
+bit on the same ``pix_clk`` edge
+=================================== =============================================
+
+Unused bits read 0, and writes to them are ignored. ``WIDTH`` and ``HEIGHT``
+saturate on write to their legal ranges, and read back the saturated value.
+
+When writes take effect
+-----------------------
+
+Read-write registers other than ``CTRL`` are shadows. They take effect when the
+next frame starts: the active set is loaded from the shadows when the frame's
+first beat enters the pipeline. That happens one clock after the beat is
+accepted when the block is idle, or later when the beat waited for the previous
+frame to drain.
+
+* A write whose handshake completes no later than the clock edge that accepts
+  a frame's first beat applies to that frame.
+* A write whose handshake comes after that edge but before the frame's first
+  output beat may or may not apply to that frame; the order is free.
+* A later write applies to the next frame.
+
+While ``CTRL.UPDATE_HOLD`` is 1 at the load, the load is skipped and the frame
+runs with the previous active set. Software sets ``UPDATE_HOLD``, writes a
+group of registers, and clears it, so the group takes effect together at the
+next start of frame.
+
+Register map
+------------
+
+======= ================== ====== ====================================================
+offset  name               access fields
+======= ================== ====== ====================================================
+0x000   ID                 RO     [31:16] 0x5348, [15:8] version 0x01,
+                                  [7:0] ``COARSE_ROWS``
+0x004   CTRL               RW     [0] UPDATE_HOLD
+0x008   STATUS             W1C    [0] SHORT_LINE, [1] LONG_LINE, [2] SHORT_FRAME,
+                                  [3] UNFRAMED
+0x00C   LATENCY            RO     [15:0] CLOCKS, [19:16] LINES = (``COARSE_ROWS`` - 1) / 2
+0x010   WIDTH              RW     [10:0] pixels per line, 1 to 1920
+0x014   HEIGHT             RW     [10:0] lines per frame, 1 to 1200
+0x020   FINE_V             RW     [7:0] c0, [15:8] c1 (signed)
+0x024   FINE_H             RW     [7:0] c0, [15:8] c1
+0x028   MID_V              RW     [7:0] c0, [15:8] c1, [23:16] c2
+0x02C   MID_H              RW     [7:0] c0, [15:8] c1, [23:16] c2
+0x030   COARSE_V           RW     byte n holds c[n], for n < (``COARSE_ROWS`` + 1) / 2
+0x034   COARSE_V_HIGH      RW     [7:0] c4, present only when ``COARSE_ROWS`` is 9
+0x038   COARSE_H           RW     [7:0] c0, [15:8] c1, [23:16] c2, [31:24] c3
+0x040   EDGE_THRESHOLD     RW     [12:0] EDGE_HI, [28:16] EDGE_LO
+0x044   TEXTURE_THRESHOLD  RW     [15:0] TEXTURE_HI, [31:16] TEXTURE_LO
+0x048   CORE               RW     [7:0] fine, [15:8] mid, [23:16] coarse
+0x04C   SPACING            RW     [2:0] fine, [6:4] mid, [10:8] coarse
+0x050   SMOOTH             RW     [1:0] fine, [5:4] mid, [9:8] coarse
+0x054   MARGIN             RW     [9:0]
+0x100   KNOTS              RW     curve n = 3 * class + band at 0x100 + 0x10 * n,
+                                  three words each: word 0 holds knots 0 to 3,
+                                  word 1 knots 4 to 7 (byte j holds knot
+                                  4 * word + j), word 2 [7:0] holds knot 8
+======= ================== ====== ====================================================
+
+Classes are flat (0), texture (1) and edge (2). Bands are fine (0), mid (1)
+and coarse (2). The knot words run from 0x100 to 0x188, and offset 0x10 * n +
+0x10C of each curve is unmapped. ``COARSE_V_HIGH`` is unmapped unless
+``COARSE_ROWS`` is 9.
+
+Reset values
+------------
+
+=================== ============ ==================================================
+register            reset value  meaning
+=================== ============ ==================================================
+CTRL                0x00000000
+STATUS              0x00000000
+WIDTH               1920
+HEIGHT              1200
+FINE_V              0x00001020   c = 32, 16 (1 2 1) / 4
+FINE_H              0x0000F020   c = 32, -16
+MID_V               0x00041018   c = 24, 16, 4 (1 4 6 4 1) / 16
+MID_H               0x00F40018   c = 24, 0, -12
+COARSE_V            see below
+COARSE_V_HIGH       0x00000001   c4 = 1 (``COARSE_ROWS`` 9 only)
+COARSE_H            0xF4FC0810   c = 16, 8, -4, -12
+EDGE_THRESHOLD      0x012C0190   EDGE_HI 400, EDGE_LO 300
+TEXTURE_THRESHOLD   0x009600C8   TEXTURE_HI 200, TEXTURE_LO 150
+CORE                0x00040404   4 for every band
+SPACING             0x00000555   knots 32 apart in every band
+SMOOTH              0x00000111   k = 1 in every band
+MARGIN              0x00000010   16
+KNOTS, flat         0x10101010   every knot 16 (0.25); word 2 0x00000010
+KNOTS, texture      0x20202020   every knot 32 (0.5); word 2 0x00000020
+KNOTS, edge         0x30303030   every knot 48 (0.75); word 2 0x00000030
+=================== ============ ==================================================
+
+``COARSE_V`` resets to 0x00041018 (c = 24, 16, 4) for 5 rows, 0x01060F14
+(c = 20, 15, 6, 1) for 7 rows and 0x04080C0E (c = 14, 12, 8, 4, with c4 in
+``COARSE_V_HIGH``) for 9 rows. Every vertical set sums to 64.
+
+Resets
+------
+
+``pix_rst_n`` and ``cfg_rst_n`` may be asserted at any time, alone or together,
+and are released independently. The minimum assertion is 8 ``pix_clk`` cycles
+for ``pix_rst_n`` and 4 ``cfg_clk`` cycles for ``cfg_rst_n``.
+
+A ``pix_rst_n`` pulse drops the frame in flight and the FIFO contents, returns
+the active registers to their reset values and clears ``STATUS``. While it is
+asserted, and for up to 5 ``pix_clk`` cycles after its release,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. The register bus keeps
+working. After the reset the block waits for a TUSER beat.
+
+A ``cfg_rst_n`` pulse returns every shadow register to its reset value and
+drops a transfer in progress. While it is asserted, and for up to 5 ``cfg_clk``
+cycles after its release, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
+``RVALID`` are low. A transfer offered in that time is accepted once the ready
+rises. The pixel path runs on with its active set. A frame that starts while
+``cfg_rst_n`` is asserted runs with either the complete previous set or the
+complete reset values.

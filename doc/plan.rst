@@ -1,0 +1,268 @@
+Hoverla-SHP specification
+=========================
+
+Hoverla-SHP sharpens the luma plane of the camera ISP. It takes one 10-bit
+pixel per clock from the demosaic stage, splits the neighbourhood of each pixel
+into fine, mid and coarse bands, scales each band by a gain that depends on the
+local class of the image, and passes the result to noise reduction. It is
+hardened as one flat macro, ``hoverla_shp``, in IHP SG13G2 at 125 MHz, with six
+single-port 512x64 SRAMs as line buffers.
+
+What is seen at the ports and registers is given in the Hoverla-SHP interface
+specification. This document defines the arithmetic, the pipeline, the clocks
+and resets, and the physical plan. The Python reference model follows this
+document bit for bit.
+
+Image model
+-----------
+
+A frame is an image of ``WIDTH`` x ``HEIGHT`` pixels ``p(x, y)``, each an
+unsigned 10-bit value, with x from 0 to ``WIDTH`` - 1 and y from 0 to
+``HEIGHT`` - 1. ``WIDTH`` is 1 to 1920 and ``HEIGHT`` is 1 to 1200.
+
+Reads outside the image replicate the nearest edge pixel:
+``p(x, y) = p(clamp(x, 0, WIDTH - 1), clamp(y, 0, HEIGHT - 1))``.
+
+A frame that arrives short or malformed is first turned into a full
+``WIDTH`` x ``HEIGHT`` image by the rules of the interface specification
+(section Stream errors): a short line is completed with its last pixel, and
+missing lines repeat the last line received. Every output pixel is then
+computed from that image.
+
+Arithmetic conventions
+----------------------
+
+Every right shift is arithmetic and rounds half up:
+``rshift(v, n) = floor((v + 2^(n-1)) / 2^n)`` for n > 0, and
+``rshift(v, 0) = v``. ``sat(v, lo, hi)`` limits v to the range lo..hi.
+
+Band-pass filters
+-----------------
+
+Three separable symmetric kernels produce the bands. Each kernel has a vertical
+and a horizontal coefficient set. A set of N taps is stored as its
+(N + 1) / 2 unique coefficients ``c[0]`` (centre) to ``c[(N - 1) / 2]``, each a
+signed 8-bit value with 6 fraction bits (64 is 1.0).
+
+=========  ================  ==================
+band       vertical taps     horizontal taps
+=========  ================  ==================
+fine       3                 3
+mid        5                 5
+coarse     ``COARSE_ROWS``   7
+=========  ================  ==================
+
+``COARSE_ROWS`` is a design parameter (5, 7 or 9). The window is
+``COARSE_ROWS`` rows by 7 columns, and the design has ``COARSE_ROWS`` - 1 line
+buffers. See section Size for the value chosen.
+
+For a band with vertical coefficients ``v`` (half-length ``a``) and horizontal
+coefficients ``h`` (half-length ``b``)::
+
+    V(x, y) = rshift(v[0] * p(x, y) + sum_{i=1..a} v[i] * (p(x, y - i) + p(x, y + i)), 6)
+    H(x, y) = rshift(h[0] * V(x, y) + sum_{j=1..b} h[j] * (V(x - j, y) + V(x + j, y)), 6)
+    band(x, y) = sat(H(x, y), -2047, 2047)
+
+``V`` at a column outside the image is the ``V`` of the nearest edge column,
+because it is computed from replicated pixels. ``V`` fits in 16 signed bits
+and ``H`` in 20 signed bits for every coefficient value, so no intermediate
+result is saturated.
+
+Classifier
+----------
+
+Each pixel is labelled flat (0), texture (1) or edge (2).
+
+The gradient is the 3x3 Sobel magnitude ``G = |Gx| + |Gy|`` (0 to 8184), with::
+
+    Gx = p(x+1, y-1) + 2 p(x+1, y) + p(x+1, y+1) - p(x-1, y-1) - 2 p(x-1, y) - p(x-1, y+1)
+    Gy = p(x-1, y+1) + 2 p(x, y+1) + p(x+1, y+1) - p(x-1, y-1) - 2 p(x, y-1) - p(x+1, y-1)
+
+The activity is taken from the 5x5 neighbourhood (rows y - 2 to y + 2,
+columns x - 2 to x + 2)::
+
+    S1 = sum p          S2 = sum p^2
+    T  = (25 * S2 - S1^2) >> 10
+
+``25 * S2 - S1^2`` is 625 times the variance. It is never negative and at
+most 163,258,524 (twelve or thirteen pixels at 1023, the rest at 0), so ``T``
+is 0 to 159,432. ``>> 10`` here is a plain truncating shift.
+
+The class has hysteresis on the class of the previous pixel of the same line,
+``prev``. At x = 0, ``prev`` is flat::
+
+    edge_threshold    = EDGE_LO    if prev == edge    else EDGE_HI
+    texture_threshold = TEXTURE_LO if prev == texture else TEXTURE_HI
+    class = edge    if G >= edge_threshold
+            texture if T >= texture_threshold
+            flat    otherwise
+
+Soft coring and gain curves
+---------------------------
+
+Each band value ``b`` is cored with its band's ``CORE`` (0 to 255)::
+
+    m  = max(|b| - CORE, 0)            (0 to 2047)
+    bc = m if b >= 0 else -m
+
+Each class and band has a gain curve of nine knots ``k[0..8]``, unsigned 8-bit
+with 6 fraction bits (64 is 1.0). Knots are spaced ``2^s`` apart, with the
+band's ``SPACING`` s from 0 to 7. The target gain at ``m`` is::
+
+    i = m >> s
+    t = k[8]                                              if i >= 8
+    t = k[i] + rshift((k[i+1] - k[i]) * (m - (i << s)), s) otherwise
+
+``t`` always lies between its two knots, so it is 0 to 255.
+
+Gain smoother
+-------------
+
+Each band has a smoother that runs along the line over the target gains of
+successive pixels, with the band's shift ``SMOOTH`` k from 0 to 3::
+
+    g(0) = t(0)                                  at x = 0
+    g(x) = g(x-1) + rshift(t(x) - g(x-1), k)     for x > 0
+
+``g`` stays between the smallest and largest target seen, so it is 0 to 255.
+With k = 0 the smoother passes the target through.
+
+Combination and clamp
+---------------------
+
+::
+
+    detail = rshift(bc_fine * g_fine + bc_mid * g_mid + bc_coarse * g_coarse, 6)
+    low    = min of the 3x3 pixels around (x, y) - MARGIN
+    high   = max of the 3x3 pixels around (x, y) + MARGIN
+    out    = sat(sat(p(x, y) + detail, low, high), 0, 1023)
+
+``MARGIN`` is 0 to 1023. The 3x3 neighbourhood replicates edges as above.
+
+Pipeline
+--------
+
+The datapath never stalls. A column strobe moves one window column per clock,
+and every stage carries a valid bit and moves on each clock, so latency in
+clocks is fixed. Column strobes come from accepted input beats and from flush
+beats that the block makes itself:
+
+* three beats at every line end, which repeat the last column, so the right
+  edge needs no special case;
+* whole lines at frame end, (``COARSE_ROWS`` - 1) / 2 of them, which repeat
+  the last line, and the lines that complete a short frame.
+
+A line of ``WIDTH`` pixels therefore takes ``WIDTH`` + 3 column strobes. Output
+pixel ``x`` is computed when column ``x`` + 3 enters the window. At the column
+that carries the line-start flag, every column history (the window, the
+vertical results of each band, the activity column sums and the 3x3 minimum
+and maximum) loads the entering value into all its left positions, which is
+the left-edge replication. Rows outside 0..``HEIGHT`` - 1 select row 0 or the
+last row at the column entry, so stale SRAM data from an earlier frame is never
+selected.
+
+Each flush line starts one input line period after the previous line start.
+The period is the number of clocks between the last two accepted line starts
+(first pixel of a line) of the frame, or ``WIDTH`` + 3 where fewer than two
+lines were accepted. The period counter runs ungated, so blanking longer than
+the pipeline does not stop it. A flush line that has no output credit when it
+is due starts as soon as credit returns.
+
+Latency
+-------
+
+Output pixel (x, y) leaves ``L`` clocks after input pixel
+(x, y + (``COARSE_ROWS`` - 1) / 2) was accepted, when the input line is offered
+without gaps and ``m_axis_tready`` stays high. For rows whose source line is a
+flush line, the time of acceptance is that of the flush line start plus x.
+``L`` is a constant of the design and is read from the ``LATENCY`` register,
+with the line part (``COARSE_ROWS`` - 1) / 2 beside it.
+
+Output FIFO and input credit
+----------------------------
+
+Backpressure from ``m_axis_tready`` is absorbed by a 32-entry output FIFO. The
+block issues a column strobe only when the FIFO can hold every output already
+in flight plus the new one, and ``s_axis_tready`` is a register that is low
+when it cannot. With ``m_axis_tready`` high the FIFO holds at most one pixel,
+so credit never limits the rate.
+
+Start of frame and the active registers
+---------------------------------------
+
+Registers are written as shadows on ``cfg_clk``. The active set on ``pix_clk``
+is loaded from the shadows when a start-of-frame beat enters the column strobe,
+which happens only with the datapath empty, so no pixel is computed with a mix
+of two frames' settings. While ``CTRL.UPDATE_HOLD`` is set, the load is
+skipped and the previous active set stays. Clearing it lets every write made
+meanwhile take effect together at the next start of frame.
+
+TUSER and TLAST travel with each pixel into the output FIFO, so output framing
+never reads a register that has since changed.
+
+Clocks
+------
+
+``pix_clk`` runs at 125 MHz (8.0 ns). ``cfg_clk`` runs at 62.5 MHz (16.0 ns),
+is divided from ``pix_clk`` outside the block, and its rising edges align with
+those of ``pix_clk``. Paths between the two domains are timed as synchronous
+with an 8 ns budget, and there are no synchronizers between them. Only the
+start-of-frame load of the active registers, status reads, the write strobe and
+its address and data cross.
+
+The AXI4-Lite write strobe is high for exactly one ``cfg_clk`` cycle and low for
+at least one ``cfg_clk`` cycle between writes. The ``pix_clk`` domain detects
+its rising edge, so two writes on consecutive ``cfg_clk`` cycles cannot merge.
+
+Clock gating
+------------
+
+Every register bank of the datapath is clocked through ``shp_clock_gate``
+(the kit's ``sg13g2_slgcp_1``), enabled by its stage valid or load enable. Every
+clock path has at most one clock gate. In idle every bank gate is closed. The
+following run ungated, so that an event during idle is never lost: the input
+handshake, the busy detector, the line-period counter and flush control, the
+FIFO pointers, the pixel status bits, the edge detector of the write strobe,
+the active-register load enable and the reset synchronizers. In ``test_mode``
+every gate's test enable is ``scan_en``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through ``shp_reset_sync``
+(two flip-flops) in its own domain. Registers whose outputs cross to the other
+clock (shadows, the write strobe with its address and data, the pixel status
+bits) take a synchronous clear instead. That clear comes from the synchronizer
+output through two more flip-flops without a reset, so it changes only on a
+clock edge and every such register clears on the same edge.
+
+========== ============================ =========================================
+reset      minimum assertion            effect
+========== ============================ =========================================
+pix_rst_n  8 ``pix_clk`` cycles          drops the frame in flight and the FIFO,
+                                        clears the active registers to their
+                                        defaults and the status bits, holds
+                                        ``s_axis_tready`` and ``m_axis_tvalid``
+                                        low. Register access continues.
+cfg_rst_n  4 ``cfg_clk`` cycles          returns the shadows to their defaults,
+                                        holds the AXI4-Lite ready and valid
+                                        outputs low and drops a transfer in
+                                        progress. The pixel path runs on with
+                                        its active set until the next start of
+                                        frame.
+========== ============================ =========================================
+
+After release the ports of that domain stay closed until the synchronous clear
+has released, at most 5 cycles of the domain's clock. A transfer offered in
+that time is accepted when the ready rises, never lost. A start of frame
+loaded while ``cfg_rst_n`` is asserted gets either the complete previous set or
+the complete defaults. In ``test_mode`` the synchronizer outputs follow the
+reset pins.
+
+Test
+----
+
+Eight scan chains, six on ``pix_clk`` and two on ``cfg_clk``, are stitched by
+placement. No chain mixes clocks or ends on a synchronizer's first stage. The
+SRAMs are outside the chains. Shift runs at 25 MHz with ``scan_en`` and
+``test_mode`` high.

@@ -1,0 +1,22 @@
+include = "signoff/hoverla_shp.limits.toml"
+design = "design.json"
+related_clocks = [["pix_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hoverla_shp/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/hoverla_shp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hoverla_shp/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hoverla_shp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hoverla_shp_shift.sdc"]
+
+[power]
+workload = "test=sensor"
