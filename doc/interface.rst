@@ -105,7 +105,11 @@ UNFRAMED     a beat without TUSER while no    the beat is discarded with
 
 A line is complete once it has ``WIDTH`` pixels, with or without TLAST. A
 missing TLAST therefore makes the next line's beats count as a long line until
-a TLAST arrives. The input of a short frame is discarded rather than held, so
+a TLAST arrives. This holds on the last line of a frame too. A TUSER beat ends
+a long-line discard: inside a frame it is a SHORT_FRAME, after a complete frame
+it starts the next frame. A line cut by a SHORT_FRAME is completed like a short
+line but sets only SHORT_FRAME, and the beats discarded after a SHORT_FRAME set
+no further bit. The input of a short frame is discarded rather than held, so
 that a sensor that cannot pause loses at most the one frame that follows the
 fault.
 
@@ -163,6 +167,9 @@ bit on the same ``pix_clk`` edge
 
 Unused bits read 0, and writes to them are ignored. ``WIDTH`` and ``HEIGHT``
 saturate on write to their legal ranges, and read back the saturated value.
+The written bytes are merged into the register first, bits above [10:0] are
+dropped, and the 11-bit value is then saturated, so 0 and 0x801 become 1 and
+2000 becomes 1920.
 
 When writes take effect
 -----------------------

@@ -82,11 +82,13 @@ The activity is taken from the 5x5 neighbourhood (rows y - 2 to y + 2,
 columns x - 2 to x + 2)::
 
     S1 = sum p          S2 = sum p^2
-    T  = (25 * S2 - S1^2) >> 10
+    T  = (25 * S2 - S1^2) >> 12
 
 ``25 * S2 - S1^2`` is 625 times the variance. It is never negative and at
 most 163,258,524 (twelve or thirteen pixels at 1023, the rest at 0), so ``T``
-is 0 to 159,432. ``>> 10`` here is a plain truncating shift.
+is 0 to 39,858. ``>> 12`` here is a plain truncating shift. The shift keeps
+``T`` below the largest 16-bit threshold, so a threshold of 0xFFFF turns the
+texture class off.
 
 The class has hysteresis on the class of the previous pixel of the same line,
 ``prev``. At x = 0, ``prev`` is flat::

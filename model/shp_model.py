@@ -325,7 +325,7 @@ def sharpen(image, settings, coarse_rows=7, trace=None):
                     value = p(x + dx, y + dy)
                     sum1 += value
                     sum2 += value * value
-            activities[y][x] = (25 * sum2 - sum1 * sum1) >> 10
+            activities[y][x] = (25 * sum2 - sum1 * sum1) >> 12
 
     # class, gains and combination, one line at a time
     classes = _grid(height, width)

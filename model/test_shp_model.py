@@ -75,22 +75,22 @@ def test_flat_image():
 
 
 def test_bright_pixel():
-    # 7 x 7 of 0 with 100 at the centre, default registers
+    # 7 x 7 of 0 with 190 at the centre, default registers
     settings = settings_for(7, 7)
     image = [[0] * 7 for _ in range(7)]
-    image[3][3] = 100
+    image[3][3] = 190
     trace = {}
     output = sharpen(image, settings, trace=trace)
-    check("bright pixel, vertical results at the centre", [trace["V"][b][3][3] for b in BANDS], [50, 38, 31])
-    check("bright pixel, bands at the centre", [trace["band"][b][3][3] for b in BANDS], [25, 14, 8])
+    check("bright pixel, vertical results at the centre", [trace["V"][b][3][3] for b in BANDS], [95, 71, 59])
+    check("bright pixel, bands at the centre", [trace["band"][b][3][3] for b in BANDS], [48, 27, 15])
     check("bright pixel, gradient at the centre", trace["G"][3][3], 0)
-    check("bright pixel, activity at the centre", trace["T"][3][3], 234)
+    check("bright pixel, activity at the centre", trace["T"][3][3], 211)
     check("bright pixel, classes of the centre row", trace["class"][3], [0, 1, 1, 1, 1, 1, 0])
     check("bright pixel, smoothed gains of the centre row", trace["g"][FINE][3], [16, 24, 28, 30, 31, 32, 24])
-    check("bright pixel, detail at the centre", trace["detail"][3][3], 16)
-    check("bright pixel, centre meets the clamp", output[3][3], 116)
-    check("bright pixel, fine band left of the centre", trace["band"][FINE][3][2], -12)
-    check("bright pixel, detail left of the centre", trace["detail"][3][2], -3)
+    check("bright pixel, detail at the centre", trace["detail"][3][3], 37)
+    check("bright pixel, centre meets the clamp", output[3][3], 206)
+    check("bright pixel, fine band left of the centre", trace["band"][FINE][3][2], -24)
+    check("bright pixel, detail left of the centre", trace["detail"][3][2], -7)
     check("bright pixel, left of the centre saturates to 0", output[3][2], 0)
 
 
