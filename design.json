@@ -9,6 +9,8 @@
     "rtl/shp_window.sv",
     "rtl/shp_stream_in.sv",
     "rtl/shp_front.sv",
+    "rtl/shp_band_filter.sv",
+    "rtl/shp_delay_line.sv",
     "rtl/shp_bandpass.sv",
     "rtl/shp_classify.sv",
     "rtl/shp_gain.sv",
@@ -22,16 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "cfg_clk", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hoverla_shp_tb",
-    "files": ["tb/hoverla_shp_tb.sv"],
+    "files": [
+      "tb/hoverla_shp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=sensor",
@@ -50,9 +74,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/shp_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hoverla_shp_func.sdc"]},
-  "goal": {"figure": "bench_throughput_ppm", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hoverla_shp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_ppm",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
