@@ -12,6 +12,7 @@
     "rtl/shp_band_filter.sv",
     "rtl/shp_delay_line.sv",
     "rtl/shp_bandpass.sv",
+    "rtl/shp_square.sv",
     "rtl/shp_classify.sv",
     "rtl/shp_gain.sv",
     "rtl/shp_smooth.sv",
