@@ -268,3 +268,26 @@ Eight scan chains, six on ``pix_clk`` and two on ``cfg_clk``, are stitched by
 placement. No chain mixes clocks or ends on a synchronizer's first stage. The
 SRAMs are outside the chains. Shift runs at 25 MHz with ``scan_en`` and
 ``test_mode`` high.
+
+Size
+----
+
+The coarse kernel height sets the number of line buffers and most of the
+area. The first full synthesis (OpenROAD-flow-scripts, Yosys with the area
+script, the slow library) was run at every allowed height, and cells were
+counted with buffers aside, since the flow removes the mapper's buffers before
+placement and repair adds its own.
+
+============== ====== ============ =========== ======= ======= ===================
+``COARSE_ROWS`` SRAMs  logic cells  buffers     flops   gates   cell area incl.
+                                                               SRAMs (mm2)
+============== ====== ============ =========== ======= ======= ===================
+5              4      38,671       9,570       5,451   226     1.26
+7              6      40,413       43,069      5,649   231     1.89
+9              8      42,067       44,870      5,848   236     2.23
+============== ====== ============ =========== ======= ======= ===================
+
+The planning figure was about 32,000 cells, and 5 rows comes nearest to it,
+so ``COARSE_ROWS`` is 5. The design therefore has four SRAMs, the coarse
+kernel is 5 x 7, and ``LATENCY.LINES`` is 2. The line buffers, window and
+filters are written for every allowed height, so the choice is one parameter.

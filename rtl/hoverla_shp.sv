@@ -1,5 +1,5 @@
 module hoverla_shp #(
-  parameter int COARSE_ROWS = 7
+  parameter int COARSE_ROWS = 5
 ) (
   input  logic        pix_clk,
   input  logic        cfg_clk,

@@ -1,5 +1,5 @@
 module shp_classify #(
-  parameter int COARSE_ROWS = 7
+  parameter int COARSE_ROWS = 5
 ) (
   input  logic                             clk,
   input  logic                             scan_en,

@@ -1,5 +1,5 @@
 module shp_regfile #(
-  parameter int COARSE_ROWS = 7
+  parameter int COARSE_ROWS = 5
 ) (
   input  logic                   cfg_clk,
   input  logic                   cfg_clear,

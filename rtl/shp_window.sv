@@ -1,5 +1,5 @@
 module shp_window #(
-  parameter  int COARSE_ROWS = 7,
+  parameter  int COARSE_ROWS = 5,
   localparam int BUFFERS = COARSE_ROWS - 1,
   localparam int ROW_BITS = $clog2(COARSE_ROWS + 1),
   localparam int BUFFER_BITS = $clog2(COARSE_ROWS - 1)

@@ -13,11 +13,11 @@ DIGITS = {".in.hex": 10, ".regs.hex": 16, ".out.hex": 5, ".status.hex": 8}
 
 
 def case_files(folder):
-    # the floorplan folder holds another generator's files
+    # subfolders hold the inputs of other checks
     return {
-        path.relative_to(folder).as_posix(): path
-        for path in folder.rglob("*")
-        if path.is_file() and path.relative_to(folder).parts[0] != "floorplan"
+        path.name: path
+        for path in folder.iterdir()
+        if path.is_file()
     }
 
 
