@@ -54,10 +54,14 @@ late. It is low:
 
 * during ``pix_rst_n`` and for up to 5 clocks after its release;
 * for 3 clocks after the beat that completes a line (the flush beats of the
-  right edge);
+  right edge), for pixels of the open frame only. A beat to be discarded, or
+  a start-of-frame beat for the one-entry register, may be accepted in those
+  clocks;
 * while a short line is being completed (see Stream errors);
 * while a start-of-frame beat waits for the previous frame to drain;
-* while the output FIFO has no room for another column of outputs in flight.
+* while the output FIFO has no room for another column of outputs in flight
+  (the block keeps two entries in hand, because the ready is decided a clock
+  ahead).
 
 With ``m_axis_tready`` high, a line of ``WIDTH`` pixels offered on consecutive
 clocks is accepted on consecutive clocks, so the block sustains one pixel per
@@ -69,7 +73,8 @@ flush lines, each one line period after the previous line start, and then lets
 the pipeline drain. A start-of-frame beat that arrives before then is accepted
 into a one-entry register, after which ``s_axis_tready`` stays low until the
 frame can start. A source that cannot pause therefore needs at least
-(``COARSE_ROWS`` - 1) / 2 line periods plus 64 clocks of vertical blanking.
+(``COARSE_ROWS`` - 1) / 2 line periods plus 64 clocks of vertical blanking,
+which is 2 line periods plus 64 clocks for this design.
 A beat without TUSER that arrives between frames is discarded with
 ``s_axis_tready`` high.
 
@@ -109,7 +114,10 @@ a TLAST arrives. This holds on the last line of a frame too. A TUSER beat ends
 a long-line discard: inside a frame it is a SHORT_FRAME, after a complete frame
 it starts the next frame. A line cut by a SHORT_FRAME is completed like a short
 line but sets only SHORT_FRAME, and the beats discarded after a SHORT_FRAME set
-no further bit. The input of a short frame is discarded rather than held, so
+no further bit. The block may hold ``s_axis_tready`` low for one clock after
+the TUSER beat that cuts a frame. After a missing TLAST on the last line of a
+frame, the beats that follow are discarded as LONG_LINE until a TLAST or a
+TUSER. The input of a short frame is discarded rather than held, so
 that a sensor that cannot pause loses at most the one frame that follows the
 fault.
 
@@ -123,7 +131,8 @@ unchanged until ``m_axis_tready`` is high. ``m_axis_tready`` may stay low for
 any time. The block then holds its input through ``s_axis_tready`` and loses
 no pixel.
 
-Output pixel (x, y) leaves ``LATENCY.CLOCKS`` clocks after input pixel
+``LATENCY.CLOCKS`` is 22 and ``LATENCY.LINES`` is 2 in this design. Output
+pixel (x, y) leaves ``LATENCY.CLOCKS`` clocks after input pixel
 (x, y + ``LATENCY.LINES``) was accepted, when that input line was offered
 without gaps and ``m_axis_tready`` stayed high. "Leaves" and "accepted" are
 the clock edges at which the respective handshakes complete. For the rows whose
@@ -131,13 +140,18 @@ source line is a flush line or a repeated line, the acceptance time is the
 line start plus x, and each such line starts one line period after the previous
 line start. The line period is the number of clocks between the last two line
 starts accepted in the frame, or ``WIDTH`` + 3 where the frame had fewer than
-two.
+two. It is counted in 16 bits and saturates at 65,535. A line start is the
+acceptance of the line's first beat, so for the first line of a frame whose
+first beat waited in the one-entry register it is the edge that accepted it
+into that register. A flush line that starts late, for lack of output credit,
+is followed by the next one a line period after its actual start.
 
 Register bus
 ------------
 
 The register bus is AXI4-Lite with a 12-bit byte address and 32-bit data.
-Address bits [1:0] are ignored. The block takes one write at a time. It waits
+Address bits [1:0] are ignored. The block takes one write at a time, and a
+write takes at least three ``cfg_clk`` cycles from valid to response. It waits
 until both ``AWVALID`` and ``WVALID`` are high, raises ``AWREADY`` and
 ``WREADY`` together for one clock, and then raises ``BVALID`` until
 ``BREADY``. It takes the next write only after the response has completed, so
@@ -165,6 +179,7 @@ clear and a new event on one status the bit stays set
 bit on the same ``pix_clk`` edge
 =================================== =============================================
 
+``RDATA``, ``BRESP`` and ``RRESP`` keep their last value between transfers.
 Unused bits read 0, and writes to them are ignored. ``WIDTH`` and ``HEIGHT``
 saturate on write to their legal ranges, and read back the saturated value.
 The written bytes are merged into the register first, bits above [10:0] are

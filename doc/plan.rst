@@ -180,6 +180,26 @@ flush line, the time of acceptance is that of the flush line start plus x.
 ``L`` is a constant of the design and is read from the ``LATENCY`` register,
 with the line part (``COARSE_ROWS`` - 1) / 2 beside it.
 
+``L`` is 22 clocks, made up as follows.
+
+=================== ====== =====================================================
+part                clocks path
+=================== ====== =====================================================
+front end           6      input register, column issue, row select at column
+                           entry, window, and the 3 columns by which the centre
+                           trails the entering column
+sharpening          14     vertical pass (3), horizontal pass and band (3),
+                           classifier in parallel, coring and gain curve (4),
+                           smoother (1), products, detail and clamp (3)
+output              2      output register of the FIFO, handshake
+=================== ====== =====================================================
+
+The SRAM words are prefetched: the read of word w + 1 of every line buffer is
+issued when the last column of word w is issued, and the read of word 0 on
+the last flush column of the line before. The write of a word goes out one
+clock after the column that completes it, so a read and a write never fall on
+one clock.
+
 Output FIFO and input credit
 ----------------------------
 
