@@ -32,4 +32,4 @@ gated-flops: place
 reset-x: synth
 	scripts/reset_x_check.sh $(FLOW_RESULTS)/1_2_yosys.v build/reset_x
 
-ci: model-test function place flow-check early gated-flops reset-x
+ci: model-test function place flow-check flow-selftest early gated-flops reset-x

@@ -20,3 +20,9 @@ sdc = ["constraints/hoverla_shp_shift.sdc"]
 
 [power]
 workload = "test=sensor"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"

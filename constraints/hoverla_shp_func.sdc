@@ -1,0 +1,72 @@
+# clocks
+create_clock -name pix_clk -period 8.0 [get_ports pix_clk]
+# cfg_clk is divided from pix_clk outside the block with aligned rising edges, so paths between the two are timed as synchronous
+create_clock -name cfg_clk -period 16.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.24 [get_clocks {pix_clk cfg_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {pix_clk cfg_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {pix_clk cfg_clk}]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# ports
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready}]
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast s_axis_tready}]
+set register_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set pixel_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set pixel_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set register_test_inputs [get_ports {scan_in[6] scan_in[7]}]
+set register_test_outputs [get_ports {scan_out[6] scan_out[7]}]
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+
+# test logic held off
+if {![info exists ::test_ports_free]} {
+  # functional mode: scan shift and the test bypasses are off, so only functional paths are timed
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode: reset synchronizers and clock gates work as in the application
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+set_load 0.010 $stream_outputs
+set_load 0.020 $register_outputs
+set_load 0.010 [get_ports {scan_out[*]}]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set pixel_clock [at_mean_arrival pix_clk]
+set register_clock [at_mean_arrival cfg_clk]
+
+# stream interfaces
+set_input_delay {*}$pixel_clock -max 3.2 $stream_inputs
+set_input_delay {*}$pixel_clock -min 0.0 $stream_inputs
+set_output_delay {*}$pixel_clock -max 3.6 $stream_outputs
+set_output_delay {*}$pixel_clock -min 0.0 $stream_outputs
+
+# register bus
+set_input_delay {*}$register_clock -max 8.8 $register_inputs
+set_input_delay {*}$register_clock -min 0.0 $register_inputs
+set_output_delay {*}$register_clock -max 8.8 $register_outputs
+set_output_delay {*}$register_clock -min 0.0 $register_outputs
+
+# resets, released through a synchronizer in their own domain
+set_input_delay {*}$pixel_clock -max 4.0 [get_ports pix_rst_n]
+set_input_delay {*}$pixel_clock -min 0.0 [get_ports pix_rst_n]
+set_input_delay {*}$register_clock -max 4.0 [get_ports cfg_rst_n]
+set_input_delay {*}$register_clock -min 0.0 [get_ports cfg_rst_n]
+
+# test ports
+# scan_en and test_mode reach both domains. They are timed on pix_clk, because cfg_clk edges are a subset of pix_clk edges and
+# the 8 ns budget therefore also covers capture at cfg_clk. Chains 0 to 5 shift on pix_clk and chains 6 and 7 on cfg_clk.
+set_input_delay {*}$pixel_clock -max 4.0 $pixel_test_inputs
+set_input_delay {*}$pixel_clock -min 0.0 $pixel_test_inputs
+set_output_delay {*}$pixel_clock -max 4.0 $pixel_test_outputs
+set_output_delay {*}$pixel_clock -min 0.0 $pixel_test_outputs
+set_input_delay {*}$register_clock -max 4.0 $register_test_inputs
+set_input_delay {*}$register_clock -min 0.0 $register_test_inputs
+set_output_delay {*}$register_clock -max 4.0 $register_test_outputs
+set_output_delay {*}$register_clock -min 0.0 $register_test_outputs
