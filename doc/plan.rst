@@ -311,3 +311,64 @@ The planning figure was about 32,000 cells, and 5 rows comes nearest to it,
 so ``COARSE_ROWS`` is 5. The design therefore has four SRAMs, the coarse
 kernel is 5 x 7, and ``LATENCY.LINES`` is 2. The line buffers, window and
 filters are written for every allowed height, so the choice is one parameter.
+
+Floorplan
+---------
+
+The block is one flat macro of 1,850 x 1,410 um (ratio 1.31), with the core
+inset by 10.08 um (whole sites) and 11.34 um (whole rows). The outline was set
+from the first placement at 53% utilization: 0.732 mm2 of cells after scan and
+placement repair plus 0.600 mm2 for four SRAMs is 1.332 mm2, which needs
+2.51 mm2 of core. The width is set by the SRAM array (two SRAMs of 784.48 um,
+a 100 um middle channel and at least 60 um at each side), and the height
+follows from the area.
+
+============================ ======================================================
+region                       place
+============================ ======================================================
+SRAMs                        two rows of two at the south, the lowest row on the
+                             core edge, flipped (MX) so the pin edge faces north
+row channel                  80.8 um above the lower row, for its read flops and
+                             input drivers
+middle and side channels     100.6 um between the columns, about 80 um at the west
+                             and east sides
+keep-outs                    rows cut 10 um beside each SRAM and 4 um at its pin
+                             edge, so the read flops sit next to ``A_DOUT``
+logic                        north of the array; stream input at mid-height of the
+                             west edge, output on the east edge
+register bus and clocks      north edge: ``pix_clk`` over the middle channel, the
+                             register bus and ``cfg_clk`` at 0.72 of the width, the
+                             test ports at 0.25
+============================ ======================================================
+
+Global placement runs with partial blockages over the channels (25% in the row
+and middle channels, 40% at the sides) and soft blockages where the vertical
+channels open into the core, so the placer cannot crowd the channel mouths.
+The partial blockages are removed before detailed placement.
+
+Signals route on Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs
+to the chip.
+
+Power grid
+----------
+
+============ ====================================================================
+layer        use
+============ ====================================================================
+Metal1       0.44 um rails in every row
+Metal5       horizontal straps, 1.6 um wide, every 37.8 um for each net, which
+             also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+             ``VSS!``)
+TopMetal1    vertical straps, 4.0 um wide, every 50.4 um for each net, which are
+             the block's supply pins
+============ ====================================================================
+
+The static drop limit is 3% of 1.2 V, or 36 mV, per rail. The grid was sized
+for 200 mW, against about 123 mW estimated at placement (typical corner, 20%
+input activity, no clock tree). That is about 1.2e-7 A/um2 over the logic. A
+TopMetal1 strap fed at both ends drops 1.2e-7 x 50.4 x (0.021 / 4) x
+1410^2 / 8 = 7.9 mV, the rail via stacks about 1 mV and the SRAM feeds
+(10 mA peak each) about 4 mV, about 13 mV (1.1%) in all. The busiest
+TopMetal1 strap end carries 5.6 mA against a DC limit of 60 mA. The Metal5
+pitch is finer than the drop needs because the grid generator needs a strap of
+each net in every channel.
