@@ -1,5 +1,5 @@
 # share of flip-flops behind clock gates, and at most one gate on any clock path
-# env: DATABASE (odb), LIBERTY (space-separated), MINIMUM_PERCENT (default 90)
+# env: DATABASE (odb), LIBERTY (space-separated), MINIMUM_PERCENT (default 90), EDIT (a Tcl file that damages the database, for the self-test)
 
 set minimum [expr {[info exists ::env(MINIMUM_PERCENT)] ? $::env(MINIMUM_PERCENT) : 90.0}]
 
@@ -7,6 +7,9 @@ foreach lib $::env(LIBERTY) {
   read_liberty $lib
 }
 read_db $::env(DATABASE)
+if {[info exists ::env(EDIT)] && $::env(EDIT) != ""} {
+  source $::env(EDIT)
+}
 
 proc is_gate {master} {
   return [string match "sg13g2_*lgcp*" $master]
