@@ -144,7 +144,10 @@ two. It is counted in 16 bits and saturates at 65,535. A line start is the
 acceptance of the line's first beat, so for the first line of a frame whose
 first beat waited in the one-entry register it is the edge that accepted it
 into that register. A flush line that starts late, for lack of output credit,
-is followed by the next one a line period after its actual start.
+is followed by the next one a line period after its actual start. The first
+repeated line of a short frame starts one line period after the previous line
+start or one clock after the cutting TUSER beat was accepted, whichever is
+later, because the block cannot know of the cut earlier.
 
 Register bus
 ------------

@@ -118,7 +118,29 @@ truncated 64x24             a frame cut after 5 lines by a 12-line frame, then
 sizes     1x1 to 13x4       eleven frames, WIDTH and HEIGHT 1 to 8 and 13
 edges     48x8              flat left half, stripes out to the right edge
 axi       8x4               one frame after writes to every register group
+knots     24x1 to 24x3      eighteen frames, one for each curve and each of a
+                            random knot set and its complement
+periods   2x1200, 3x856,    tall frames, then five two-line frames back to
+          5x2, 6x2          back at each width
 ========= ================= ====================================================
+
+In case knots the thresholds force one class over the whole frame, the
+vertical pass of every band is the identity, and the band under test is a
+horizontal second difference (-64, 32) with ``SPACING`` 4, ``SMOOTH`` 0,
+``CORE`` 0 and ``MARGIN`` 1023. The other two bands take a small share of
+the neighbouring pixels (one column away for fine, two for mid and coarse),
+so the rounding of the detail sum varies from pixel to pixel. The generator
+adds rows until every bit of every knot of the curve under test, flipped
+alone in the model, changes at least one output pixel, and fails if eight
+rows are not enough. With the knot set and its complement, every bit is
+checked at 0 and at 1.
+
+In case periods the tall frames make every bit of the line counter matter.
+In the two-line frames each start of frame arrives while the previous frame
+still makes its flush lines, so it waits in the one-entry register, and the
+measured line period includes the wait. The periods grow from frame to frame,
+from 5 clocks to several hundred, which gives the flush lines odd, even and
+long periods. The run prints them.
 
 Runs
 ----
@@ -148,9 +170,9 @@ gaps, stalls and reset points.
        (``idle_start_ns``, ``idle_end_ns``), then case idle again from idle.
      -
    * - backpressure
-     - Case random from a holding source with random gaps, into a sink with
-       random flow and stalls of hundreds of clocks. The longest stall with
-       data waiting must reach 200 clocks.
+     - Cases random and knots from a holding source with random gaps, into a
+       sink with random flow and stalls of hundreds of clocks. The longest
+       stall with data waiting must reach 200 clocks.
      -
    * - update
      - Case update. Then an unframed beat sets ``STATUS`` at idle, and after
@@ -194,14 +216,21 @@ gaps, stalls and reset points.
        case basic under random flow. ``cfg_rst_n`` at 16 offsets around the
        start of frame of case axi: each frame must show either the reset
        WIDTH or the complete previous set (compared exactly), and both
-       outcomes must occur. ``pix_rst_n`` at 10 offsets across a ``STATUS``
+       outcomes must occur. ``cfg_rst_n`` at 9 offsets around the same
+       start of frame, each time right after ``AWREADY`` of a write that
+       inverts every bit of ``MARGIN`` or of the knot word at 0x180 (edge
+       class, coarse band). The write must not complete, and the frame must
+       again show the reset WIDTH or the complete previous set, never the
+       cut write. ``pix_rst_n`` at 10 offsets across a ``STATUS``
        read (old or cleared value, stable ``RDATA``) and at 8 offsets across
        a ``STATUS`` clear (the write completes). ``cfg_rst_n`` alone and with
        ``pix_rst_n`` at 12 offsets across a shadow write and a read. Every
        pulse is followed by an exact frame.
      - DR5
    * - sizes
-     - Case sizes from a holding source with random gaps.
+     - Case sizes from a holding source with random gaps. Then case periods
+       from a holding source without gaps, with the latency of every output
+       pixel checked as in run sensor.
      -
    * - edges
      - Case edges as the first frame after reset, then case basic.
@@ -271,10 +300,56 @@ Not covered
 * After a start of frame loaded during ``cfg_rst_n``, the reset-value outcome is
   seen through WIDTH and the short line only. The rest of that active set is
   not compared. The same holds for the active set after ``pix_rst_n``.
-* The cases are generated for ``COARSE_ROWS`` = 7. The bench reads the value
-  from ``ID``, but 5 and 9 have not been run.
+* The cases are generated for ``COARSE_ROWS`` = 5, the value of the design.
+  The bench reads the value from ``ID``, but 7 and 9 have not been run.
+* Latency is not checked for the repeated lines of a frame cut by a
+  SHORT_FRAME. The interface specification (section Pixel output) starts
+  each one line period after the previous line start, but the block learns
+  of the cut only when the cutting TUSER arrives. From a source with a fixed
+  line period that is the clock on which the next line is due, and the first
+  repeated line then starts one clock late.
 * Scan shift, four-state reset behaviour and power are covered by their own
   scripts, not by this bench.
+
+Mutants
+-------
+
+The mutants that survive the twelve runs and that no port can show are
+listed here with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - shp_window, row ``COARSE_ROWS`` - 1: the top-row compare against 5
+       instead of 4
+     - ``line_top_rows`` never exceeds ``COARSE_ROWS`` - 1, so both compares
+       are false.
+   * - shp_window, row ``COARSE_ROWS`` - 2: the top-row condition held false
+     - It changes the window only while line 0 of a frame enters. Lines 0
+       and 1 have no centre column, and every column history reloads at
+       column 0 of the next line.
+   * - shp_linebuf: ``read_command`` without its reset
+     - During ``pix_rst_n`` the prefetch input is 0, so the command clears on
+       the first edge of the pulse. The one read it may start there changes
+       only the macro output, which the read data register (reset, and
+       loaded only on the clock after a read) never takes.
+   * - shp_stream_in: ``ahead_before_last`` held at 0, or
+       ``next_before_last`` held at 1
+     - The look-ahead uses it only where the line has already reached
+       ``WIDTH``, and then ``after_full`` is true without it.
+   * - shp_stream_in: ``ahead_last_line`` taken from the line counter on
+       the start-of-frame clock
+     - On that clock the counter holds ``HEIGHT`` + ``LATENCY.LINES`` of the
+       previous frame, or 0 with the reset ``HEIGHT`` after ``pix_rst_n``,
+       never ``HEIGHT`` - 1.
+   * - shp_stream_in: ``beat_age`` leaves its saturated value 65,535
+     - It shows only when a start of frame waits more than 65,535 clocks in
+       the one-entry register and the next line starts within four clocks
+       (``WIDTH`` 1), and then in one of five phases. Such a run takes over
+       300,000 clocks and is not made.
 
 Running
 -------
@@ -287,5 +362,5 @@ the repository root, for example::
     obj/bench +test=sensor +period_ns=8
 
 ``signoff run`` with ``--only bench`` builds and runs all twelve runs the same
-way. On the RTL at 8 ns, all twelve runs together take about 2.5 s of wall
-time and about 640 us of simulated time.
+way. On the RTL at 8 ns, all twelve runs together take about 1.2 s of
+simulation and about 880 us of simulated time.

@@ -1417,23 +1417,42 @@ module hoverla_shp_tb;
   endtask
 
   // runs
+  // line period of each frame of the last case, as the flush lines use it
+  function automatic string frame_periods();
+    string text;
+    int height;
+    text = "";
+    for (int frame = 0; frame <= track_frame && frame < MaxFrames; frame++) begin
+      height = frame_height[frame];
+      if (height >= 2 && line_start[frame][height - 1] >= 0)
+        text = {text, $sformatf(" %0d", line_start[frame][height - 1] - line_start[frame][height - 2])};
+      else
+        text = {text, $sformatf(" %0d", frame_width[frame] + 3)};
+    end
+    return text;
+  endfunction
+
+  task automatic run_latency(string name);
+    check_latency = 1;
+    run_checked(name);
+    check_latency = 0;
+    if (latency_checked != expect_count)
+      fail($sformatf("case %s: latency checked on %0d of %0d output pixels", name, latency_checked, expect_count));
+    report($sformatf("CHECK latency of case %s: every one of %0d output pixels left LATENCY.CLOCKS %0d clocks after input line y + %0d, flush lines included, line periods%s",
+                     name, latency_checked, latency_clocks, latency_lines, frame_periods()));
+  endtask
+
   task automatic test_sensor();
     source_mode = SourceSensor;
     line_period = 2000;
     sink_mode = SinkReady;
-    check_latency = 1;
     measure_throughput = 1;
     watchdog_clocks = 60000;
     $display("FIGURE sustained_start_ns %0d", longint'($realtime));
-    run_checked("sensor");
+    run_latency("sensor");
     $display("FIGURE sustained_end_ns %0d", longint'(last_output_ns));
-    if (latency_checked != expect_count)
-      fail($sformatf("latency checked on %0d of %0d output pixels", latency_checked, expect_count));
-    report($sformatf("CHECK latency: every one of %0d output pixels left LATENCY.CLOCKS %0d clocks after input line y + %0d, flush lines included",
-                     latency_checked, latency_clocks, latency_lines));
     report($sformatf("CHECK throughput: lowest line %0d accepted pixels per million clocks", lowest_ppm));
     $display("FIGURE throughput_ppm %0d", lowest_ppm);
-    check_latency = 0;
   endtask
 
   task automatic test_idle();
@@ -1455,6 +1474,7 @@ module hoverla_shp_tb;
     long_gap_percent = 2;
     sink_mode = SinkStalls;
     run_checked("random");
+    next_case("knots");
     if (longest_stall < 200)
       fail($sformatf("longest m_axis stall with data waiting was %0d clocks, fewer than 200", longest_stall));
     report($sformatf("CHECK backpressure: longest m_axis stall %0d clocks with data waiting, nothing lost", longest_stall));
@@ -1720,6 +1740,58 @@ module hoverla_shp_tb;
     run_checked("idle");
   endtask
 
+  // a frame of case axi from idle with cfg_rst_n pulsed around its start, and
+  // with cut set, pulsed right after AWREADY of a write that inverts the
+  // register, so that write never completes
+  task automatic frame_around_cfg_reset(input int offset, input bit cut, input logic [11:0] address,
+                                        output bit reset_set);
+    bit aborted;
+    bit ok;
+    bit written;
+    logic [1:0] response;
+    longint accepted;
+    longint responded;
+    restore_defaults();
+    clear_status();
+    load_case("axi");
+    apply_writes(0, ok);
+    if (shadow[AddrCtrl >> 2][0] || shadow[AddrWidth >> 2] > 16)
+      fail("case axi must end its writes with UPDATE_HOLD clear and a narrow frame");
+    probe_beat = shadow[AddrWidth >> 2];
+    written = 0;
+    pix_wait(8);
+    fork
+      begin
+        pix_wait(12 + offset);
+        if (!cut)
+          reset_pulse(0, 1);
+        else
+          fork
+            axil_write(address, ~shadow[address >> 2], 4'hF, 0, 0, 0, written, response, accepted, responded);
+            begin
+              while (!(s_axil_awvalid && s_axil_awready))
+                @(negedge pix_clk);
+              reset_pulse(0, 1);
+            end
+          join
+      end
+      begin
+        pix_wait(12);
+        run_case("axi", 1, aborted);
+      end
+    join
+    if (written)
+      fail($sformatf("write to 0x%03h completed although cfg_rst_n was asserted before its handshake", address));
+    reset_set = aborted && probe_stalled;
+    if (reset_set) begin
+      status_check(ShortLine, "after the first line of a frame loaded with the reset WIDTH");
+      reset_pulse(1, 0);
+      pix_wait(8);
+    end else if (aborted) begin
+      fail("case axi stopped around cfg_rst_n");
+    end
+  endtask
+
   task automatic test_resets();
     int kind;
     int delay;
@@ -1735,7 +1807,10 @@ module hoverla_shp_tb;
     longint responded;
     longint read_accepted;
     longint read_responded;
-    watchdog_clocks = 120000;
+    bit reset_set;
+    logic [11:0] cut_address [2];
+    watchdog_clocks = 160000;
+    cut_address = '{AddrKnots + 12'h080, AddrMargin};
     source_mode = SourceHold;
     gap_percent = 20;
     gap_max = 4;
@@ -1769,48 +1844,39 @@ module hoverla_shp_tb;
     report($sformatf("CHECK resets at random points: pix, cfg and both, each followed by an exact frame"));
 
     // start of frame against cfg_rst_n
-    load_case("axi");
     outcome_reset = 0;
     outcome_previous = 0;
     track_on = 0;
     gap_percent = 0;
     for (int offset = -12; offset <= 3; offset++) begin
-      restore_defaults();
-      clear_status();
-      load_case("axi");
-      apply_writes(0, ok);
-      if (shadow[AddrCtrl >> 2][0] || shadow[AddrWidth >> 2] > 16)
-        fail("case axi must end its writes with UPDATE_HOLD clear and a narrow frame");
-      probe_beat = shadow[AddrWidth >> 2];
-      pix_wait(8);
-      fork
-        begin
-          pix_wait(12 + offset);
-          reset_pulse(0, 1);
-        end
-        begin
-          pix_wait(12);
-          run_case("axi", 1, aborted);
-        end
-      join
-      if (aborted && probe_stalled) begin
+      frame_around_cfg_reset(offset, 0, 12'h0, reset_set);
+      if (reset_set)
         outcome_reset++;
-        status_check(ShortLine, "after the first line of a frame loaded with the reset WIDTH");
-        reset_pulse(1, 0);
-        pix_wait(8);
-      end else if (aborted) begin
-        fail("case axi stopped around cfg_rst_n");
-      end else begin
+      else
         outcome_previous++;
-      end
     end
-    probe_beat = -1;
-    track_on = 1;
     if (outcome_reset == 0 || outcome_previous == 0)
       fail($sformatf("cfg_rst_n around a start of frame gave %0d loads of the reset set and %0d of the previous set; both must occur",
                      outcome_reset, outcome_previous));
     report($sformatf("CHECK start of frame against cfg_rst_n: 16 offsets, %0d frames with the reset values, %0d with the complete previous set",
                      outcome_reset, outcome_previous));
+
+    // the pulse cuts a write whose address was already taken, so the write
+    // must not reach a frame loaded before the shadows clear
+    outcome_reset = 0;
+    outcome_previous = 0;
+    foreach (cut_address[index])
+      for (int offset = -8; offset <= 0; offset++) begin
+        frame_around_cfg_reset(offset, 1, cut_address[index], reset_set);
+        if (reset_set)
+          outcome_reset++;
+        else
+          outcome_previous++;
+      end
+    probe_beat = -1;
+    track_on = 1;
+    report($sformatf("CHECK start of frame against cfg_rst_n cutting a write to 0x%03h and 0x%03h: %0d frames with the reset values, %0d with the complete previous set",
+                     cut_address[0], cut_address[1], outcome_reset, outcome_previous));
     check_frame();
 
     // pix_rst_n across a STATUS read
@@ -1867,11 +1933,18 @@ module hoverla_shp_tb;
   endtask
 
   task automatic test_sizes();
-    watchdog_clocks = 20000;
+    watchdog_clocks = 40000;
     source_mode = SourceHold;
     gap_percent = 30;
     gap_max = 5;
     run_checked("sizes");
+
+    // without gaps every line start is known, so the latency rule holds for
+    // every pixel, and a start of frame that arrives during the drain waits
+    gap_percent = 0;
+    restore_defaults();
+    clear_status();
+    run_latency("periods");
   endtask
 
   task automatic test_edges();
