@@ -22,6 +22,13 @@ FLOORPLAN_INPUTS = flow/config.mk flow/strict_names.tcl flow/tracks.tcl flow/rou
 	constraints/hoverla_shp_flow.sdc constraints/hoverla_shp_func.sdc
 PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl \
 	flow/check_place.tcl flow/check_timing.tcl constraints/hoverla_shp_func.sdc constraints/hoverla_shp_shift.sdc
+CTS_INPUTS = flow/backend.mk flow/clock_trunk.tcl flow/post_cts.tcl \
+	constraints/hoverla_shp_flow.sdc constraints/hoverla_shp_func.sdc
+ROUTE_INPUTS = flow/backend.mk flow/routing_layers.tcl flow/pre_global_route.tcl flow/post_global_route.tcl \
+	flow/route_repair.tcl
+FINAL_INPUTS = flow/backend.mk
+HANDOFF_INPUTS = flow/backend.mk flow/handoff.tcl constraints/hoverla_shp_func.sdc
+HANDOFF_DIR = build/handoff
 
 # a stage runs again when the hash of its inputs, its tools and the stage before it changes, or when its database is
 # gone. The hash file is rewritten only on a change, so make sees its date move only then.
@@ -42,7 +49,7 @@ expect_failure = echo "bad input $(1)"; log=$(FLOW_LOGS)/selftest_$(notdir $(1))
 	if $(2) > $$log 2>&1; then echo "$(1) was accepted"; exit 1; fi; \
 	grep -q -e "$$(sed -n '1s/^\# expect: //p' $(1))" $$log || { echo "$(1) failed without its finding, see $$log"; exit 1; };
 
-.PHONY: synth floorplan place flow-check flow-selftest flow-image flow-clean flow-force
+.PHONY: synth floorplan place cts route final handoff flow-check flow-selftest flow-image flow-clean flow-force
 
 $(FLOW_STAMPS)/synth.hash: flow-force
 	@test -f design.json || { echo "design.json is missing"; exit 1; }
@@ -55,6 +62,18 @@ $(FLOW_STAMPS)/floorplan.hash: flow-force | $(FLOW_STAMPS)/synth.hash
 $(FLOW_STAMPS)/place.hash: flow-force | $(FLOW_STAMPS)/floorplan.hash
 	$(call stage_hash,place,$(PLACE_INPUTS),$(FLOW_PLACED),$(FLOW_STAMPS)/floorplan.hash)
 
+$(FLOW_STAMPS)/cts.hash: flow-force | $(FLOW_STAMPS)/place.hash
+	$(call stage_hash,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(FLOW_STAMPS)/place.hash)
+
+$(FLOW_STAMPS)/route.hash: flow-force | $(FLOW_STAMPS)/cts.hash
+	$(call stage_hash,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_STAMPS)/cts.hash)
+
+$(FLOW_STAMPS)/final.hash: flow-force | $(FLOW_STAMPS)/route.hash
+	$(call stage_hash,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FLOW_STAMPS)/route.hash)
+
+$(FLOW_STAMPS)/handoff.hash: flow-force | $(FLOW_STAMPS)/final.hash
+	$(call stage_hash,handoff,$(HANDOFF_INPUTS),$(HANDOFF_DIR)/hoverla_shp.lef,$(FLOW_STAMPS)/final.hash)
+
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.done
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -66,7 +85,7 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synt
 	cp $< $@
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
-	rm -f $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.done
 	$(ORFS) do-place
 	@for mode in flow func shift; do \
 		$(call check_mode,$$mode,constraints/hoverla_shp_$$mode.sdc) > /dev/null \
@@ -74,9 +93,50 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 	done
 	cp $< $@
 
+# each stage reports timing at both corners, the loops and the clock arrivals on its own database
+stage_report = CHECK_ODB=$(FLOW_RESULTS)/$(2).odb STAGE_NAME=$(1) $(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) \
+	RUN_LOG_NAME_STEM=$(1)_report
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.done
+	$(ORFS) do-cts
+	$(call stage_report,4_cts,4_cts) > /dev/null
+	cp $< $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/cts.done
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_STAMPS)/final.done
+	$(ORFS) do-route
+	$(call stage_report,5_route,5_route) > /dev/null
+	cp $< $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/handoff.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call stage_report,6_final,6_final) > /dev/null
+	rm -f $(FLOW_REPORTS)/routed.png
+	QT_QPA_PLATFORM=offscreen CHECK_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE=$(FLOW_REPORTS)/routed.png IMAGE_WIDTH=600 \
+		openroad -exit -no_init -no_splash flow/image.tcl
+	cp $< $@
+
+# views for integration, one corner in each session so that a view never mixes corners
+$(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.hash $(FLOW_STAMPS)/final.done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	@for corner in slow fast; do \
+		HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) \
+			RUN_LOG_NAME_STEM=7_handoff_$$corner > /dev/null || { tail -n 20 $(FLOW_LOGS)/7_handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hoverla_shp.gds
+	cp $< $@
+
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+handoff: $(FLOW_STAMPS)/handoff.done
 
 flow-check: place
 	@tclsh scripts/check_floorplan.tcl $(FLOW_PLACED) flow/config.mk > $(FLOW_REPORTS)/floorplan_check.rpt; \

@@ -2,10 +2,13 @@ include = "signoff/hoverla_shp.limits.toml"
 design = "design.json"
 related_clocks = [["pix_clk", "cfg_clk"]]
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/hoverla_shp/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/hoverla_shp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hoverla_shp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hoverla_shp/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

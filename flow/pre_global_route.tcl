@@ -1,0 +1,38 @@
+# SRAM input diodes
+# The SRAM abstract gives its input pins no gate area, so the antenna checker sees nothing to protect on the nets into
+# them while the layout may still break the rule. Every driven SRAM input gets an sg13g2_antennanp beside its pin.
+# Tied inputs are left out, because the tie cell's own diffusion protects them.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set cell [odb::dbInst_create $block $diode "sram_diode_$count"]
+    set y [expr {[$box yMax] > [[$inst getBBox] yMax] - 2000 ? [[$inst getBBox] yMax] + 5000 : [[$inst getBBox] yMin] - 9000}]
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr count
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 980 "$count diodes placed at SRAM inputs"

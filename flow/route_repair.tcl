@@ -1,0 +1,60 @@
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/hoverla_shp_flow.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# extracted parasitics
+# The global router's estimate misses the coupling of long Metal2 and Metal3 nets, so a few window select nets came
+# out of detailed routing with over 0.2 pF and 3 ns of slew. They are repaired here against the extracted values.
+# This runs in the detailed router's own session, because a router that reads these wires back from a database stops
+# on the short diagonal jogs at the SRAM pins (DRT-1010).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_repair.spef
+read_spef $::env(RESULTS_DIR)/5_4_repair.spef
+
+# cells before repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design_helper
+# the route stage drops the flow's slack margins, so the hold margin of the earlier stages is given here
+repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose
+detailed_placement
+check_placement -verbose
+
+# wires of every net on a new, moved or resized cell are removed, so that both routers take them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 990 "[dict size $touched] nets rerouted after repair"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter 64 -verbose 1
+}

@@ -1,0 +1,47 @@
+Runs
+====
+
+Every run used the flow in ``flow/`` on 8 threads, from the same placed
+database. Timing is the func mode at the slow corner for setup and at both
+corners for hold. Placement and clock tree figures rest on placement
+parasitics, routed figures on the flow's extraction. The SRAM has slow, typical
+and fast views, so no figure here rests on a typical-only model. Area is the
+standard-cell area without fill or SRAMs. DRC is the detailed router's count.
+The clock column gives the latest pix_clk register clock pin at the slow
+corner, against the specification's 2.7 ns.
+
+=========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
+run         stage     WNS ns  TNS ns  hold slow hold fast overflow DRC   area um2 clock ns note
+=========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
+synth_size  synthesis --      --      --        --        --       --    --       --       sets COARSE_ROWS
+place       placement 0       0       --        --        0        --    732,066  ideal    trial global route
+cts_1       CTS       0       0       repaired  repaired  --       --    866,726  3.157    stock tree
+cts_2       CTS       0       0       repaired  repaired  --       --    855,003  2.648    trunk, 2,820 hold
+cts_5       CTS       0       0       0.184     0.034     --       --    815,333  2.648    trunk, 108 hold
+route_1     route     -0.766  -6.403  0.123     0.029     0        0     819,236  2.280    no post-route repair
+route_2     route     0       0       0.140     0.056     0        0     819,349  2.280    the result
+=========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
+
+``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
+of ``route_2`` went on to ``make final`` (GDS, 6_final.odb) and
+``make handoff``.
+
+The sign-off timing check on that database (``signoff run --only timing``)
+extracts at the slow corner with 12% more capacitance than the flow's
+extraction and fails:
+
+============ ==================================================================
+check        finding
+============ ==================================================================
+slack        setup -0.169 ns at slow, 9 of 11,414 endpoints
+             (``u_front.u_window.entry_lane[1]`` to ``window[166]``), hold
+             +0.050 ns
+parasitics   25 nets without full parasitics, the hand-built clock nets
+             (``cfg_clk_held_*`` first)
+electrical   slew at SRAM inputs up to 1.024 ns at slow (``g_buffer[1]``
+             A_WEN, A_DIN[40]), against 0.595. Fanout 32 on 11 root buffers
+             of gated trees (``clkbuf_0_u_sharpen.u_classify.square_history_clk``),
+             against 8. One pin at 329 fF against 300
+clocks       port register skew 0.539 ns on pix_clk and 0.666 ns on cfg_clk,
+             against 0.5
+============ ==================================================================
