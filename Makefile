@@ -4,11 +4,15 @@ SIGNOFF_CORES ?= 8
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-.PHONY: ci model-test bench function early gated-flops reset-x checks-selftest
+CHECKS := build/checks
+SIGNOFF_OUT := build/signoff/hoverla_shp
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+TYP_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
-GATED_FLOPS = DATABASE=$(FLOW_RESULTS)/3_place.odb \
-	LIBERTY="$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" \
-	openroad -exit -no_init scripts/gated_flops.tcl
+.PHONY: ci model-test bench function early gated-flops reset-x checks-selftest \
+	insertion-delay idle-power current-density scan-shift signoff timing-check
+
+GATED_FLOPS = DATABASE=$(FLOW_PLACED) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl
 
 include flow/flow.mk
 
@@ -34,11 +38,53 @@ gated-flops: place
 reset-x: synth
 	scripts/reset_x_check.sh $(FLOW_RESULTS)/1_2_yosys.v build/reset_x
 
-ci: model-test function place flow-check flow-selftest early gated-flops reset-x checks-selftest
+# own measurements on the placed design
+insertion-delay: place
+	DATABASE=$(FLOW_PLACED) openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl
+
+idle-power: synth
+	scripts/idle_power.sh $(FLOW_RESULTS)/1_2_yosys.v $(CHECKS)/idle_power
+
+current-density: place
+	python3 scripts/current_density.py --database $(FLOW_PLACED) --analyze --out $(CHECKS)/current_density
+
+scan-shift: place
+	scripts/scan_shift.sh $(FLOW_PLACED) $(FLOW_REPORTS)/scan_chains.rpt $(CHECKS)/scan_shift
+
+ci: model-test function place flow-check flow-selftest early gated-flops reset-x insertion-delay current-density scan-shift idle-power checks-selftest
+
+# the whole sign-off on the final design, then the measurements that signoff does not make
+timing-check: final
+	$(SIGNOFF) run $(CONFIG) --only timing -j $(SIGNOFF_CORES) --out build/signoff/timing_check
+
+signoff: final handoff
+	@rc=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || rc=1; \
+	DATABASE=$(FINAL_ODB) SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl || rc=1; \
+	SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/idle_power_final || rc=1; \
+	python3 scripts/current_density.py --database $(FINAL_ODB) $(SIGNOFF_OUT)/ir/*.current.csv --out $(CHECKS)/current_density_final || rc=1; \
+	scripts/scan_shift.sh $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.rpt $(CHECKS)/scan_shift_final || rc=1; \
+	DATABASE=$(FINAL_ODB) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl || rc=1; \
+	scripts/reset_x_check.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/reset_x_final || rc=1; \
+	tclsh scripts/check_floorplan.tcl $(FLOW_PLACED) flow/config.mk || rc=1; \
+	exit $$rc
 
 # each own check must reject its bad input
 
-checks-selftest: place
+checks-selftest: place synth
+	@$(foreach case,$(wildcard tests/cases/insertion_delay/*.sdc),$(call expect_failure,$(case),SDC=$(case) DATABASE=$(FLOW_PLACED) openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl))
+	@$(foreach case,$(wildcard tests/cases/scan_shift/*.tcl),$(call expect_failure,$(case),EDIT=$(case) scripts/scan_shift.sh $(FLOW_PLACED) $(FLOW_REPORTS)/scan_chains.rpt $(CHECKS)/scan_shift_bad))
+	@mkdir -p $(CHECKS)
+	@sed -f tests/cases/idle_power/filters_ungated.sed $(FLOW_RESULTS)/1_2_yosys.v > $(CHECKS)/filters_ungated.v
+	@$(call expect_failure,tests/cases/idle_power/filters_ungated.sed,scripts/idle_power.sh $(CHECKS)/filters_ungated.v $(CHECKS)/idle_power_bad)
+	python3 scripts/current_density.py --def tests/cases/current_density/grid.def tests/cases/current_density/good.csv --out $(CHECKS)/cd_cases
+	@for case in over_limit off_grid; do \
+	  if python3 scripts/current_density.py --def tests/cases/current_density/grid.def tests/cases/current_density/$$case.csv --out $(CHECKS)/cd_cases > /dev/null 2>&1; then \
+	    echo "FAIL current_density accepted $$case.csv"; exit 1; \
+	  else echo "ok   current_density rejects $$case.csv"; fi; \
+	done
 	@for edit in tests/cases/gated_flops/*.tcl; do \
 	  if EDIT=$$edit $(GATED_FLOPS) > build/gated_flops_selftest.log 2>&1; then \
 	    echo "FAIL gated_flops accepted $$edit"; exit 1; \
