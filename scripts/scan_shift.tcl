@@ -30,6 +30,42 @@ proc is_buffer {master} {
   regexp {^sg13g2_(buf|clkbuf|dlygate[0-9a-z]*)_} [$master getName]
 }
 
+# true if a net is driven from the named input port through buffers
+proc driven_from_port {net port} {
+  for {set step 0} {$step < 50} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# the output gate that holds scan_out low outside shift passes the chain on
+proc is_output_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_and2_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+  set net [[$inst findITerm $other] getNet]
+  expr {$net ne "NULL" && [driven_from_port $net scan_en]}
+}
+
 # scan inputs and ports reached from a net, through buffers
 proc reached {net} {
   set found {}
@@ -47,7 +83,7 @@ proc reached {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[is_buffer $master]} {
+      if {[is_buffer $master] || [is_output_gate $iterm]} {
         set output [$inst findITerm X]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

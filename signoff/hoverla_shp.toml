@@ -29,3 +29,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "output pixel bits [15:10] are 0 by the interface specification, and the bus answers only OKAY (00) or SLVERR (10), so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "input pixel bits [15:10] and address bits [1:0] are ignored by the interface specification"
