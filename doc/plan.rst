@@ -372,3 +372,12 @@ TopMetal1 strap fed at both ends drops 1.2e-7 x 50.4 x (0.021 / 4) x
 TopMetal1 strap end carries 5.6 mA against a DC limit of 60 mA. The Metal5
 pitch is finer than the drop needs because the grid generator needs a strap of
 each net in every channel.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``COARSE_ROWS`` = 5 with the outline above: a die of
+1,850 x 1,410 um (2,608,500 um2, ratio 1.31) and a core inset of 10.08 um
+and 11.34 um, set in flow/config.mk. A change to the RTL after the freeze
+needs a reason from a report, a review or a failing test, and its commit
+message gives it.
