@@ -70,8 +70,9 @@ check named in the last column. Runs are the testbench's ``+test=`` entries
      - high
      - At most one gate on any clock path, and a hand-placed ``sg13g2_buf_16``
        trunk with the tree builder working below its taps (budget 2.25 ns).
-     - insertion-delay script on the routed design (not yet run: the clock
-       tree is not built)
+     - scripts/insertion_delay.tcl at every clock pin (flops, gates, SRAMs)
+       at slow and fast on the routed design: 2.65 ns at slow with the trunk,
+       against 3.16 ns with the stock tree (runs record cts_2)
    * - DR7
      - SRAM input hold at the slow corner is about 1.0 ns, so ``A_DIN`` hold
        misses by 0.53 ns. Separate write buses per SRAM do not fit the west
@@ -79,8 +80,8 @@ check named in the last column. Runs are the testbench's ``+test=`` entries
      - low
      - Delay cells are budgeted in the channels, hold is repaired at both
        corners, and one shared 60-bit write bus feeds every SRAM.
-     - sign-off hold at slow and fast in every mode, and the global-route
-       congestion map (not yet run)
+     - sign-off hold at slow and fast in every mode (met on the first routed
+       design), and the global route without overflow (runs record route_1)
    * - DR8
      - 0.85 mm2 of cells and 0.90 mm2 of SRAM in 2,050 x 1,550 um is 55.1%
        utilization, not 53%.
