@@ -9,9 +9,15 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_inpu
 set report [string trim [utl::redirectStringEnd]]
 
 # an output port without a delay is no endpoint at all, so check_setup does not count it; ports held by a tie cell
-# have no path either and are left out
+# have no path either and are left out, and so are the scan outputs, whose gate on scan_en holds them at 0 in func
+# mode
 proc tied {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[$port getName] eq "scan_en"} {
+        return 1
+      }
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -24,6 +30,10 @@ proc tied {net} {
     set master [[$driver getMaster] getName]
     if {[regexp {^sg13g2_tie} $master]} {
       return 1
+    }
+    if {[regexp {^sg13g2_and2_} $master]} {
+      set net [[$driver findITerm B] getNet]
+      continue
     }
     if {![regexp {^sg13g2_buf_} $master]} {
       return 0

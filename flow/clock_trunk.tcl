@@ -23,7 +23,7 @@ proc ::place_buffer {name x y input output} {
 proc ::delay_chain {prefix count x y input} {
   set net $input
   for {set stage 0} {$stage < $count} {incr stage} {
-    set next [odb::dbNet_create [ord::get_db_block] ${prefix}_$stage]
+    set next [odb::dbNet_create [ord::get_db_block] ${prefix}_${stage}_net]
     $next setSigType CLOCK
     place_buffer ${prefix}_$stage [expr {$x + $stage * 8.0}] [expr {$y - 8.0}] $net $next
     set net $next
@@ -93,7 +93,9 @@ foreach top $sram_tops {
 }
 
 set segment 320.0
-set trunk_net [odb::dbNet_create $block pix_clk_trunk_0]
+# every net made here takes a _net suffix, because Yosys and Verilator refuse a netlist in which a cell and a net
+# share a name
+set trunk_net [odb::dbNet_create $block pix_clk_trunk_0_net]
 $trunk_net setSigType CLOCK
 place_buffer pix_clk_trunk_0 $trunk_x [expr {$pin_y - 12.0}] $port_net $trunk_net
 set y [expr {$pin_y - 12.0}]
@@ -102,20 +104,20 @@ set tap_nets {}
 foreach {tap tap_y} $taps {
   while {$y - $tap_y > $segment} {
     set y [expr {$y - $segment}]
-    set next [odb::dbNet_create $block pix_clk_trunk_$stage]
+    set next [odb::dbNet_create $block pix_clk_trunk_${stage}_net]
     $next setSigType CLOCK
     place_buffer pix_clk_trunk_$stage $trunk_x $y $trunk_net $next
     set trunk_net $next
     incr stage
   }
   set y $tap_y
-  set next [odb::dbNet_create $block pix_clk_trunk_$stage]
+  set next [odb::dbNet_create $block pix_clk_trunk_${stage}_net]
   $next setSigType CLOCK
   place_buffer pix_clk_trunk_$stage $trunk_x $y $trunk_net $next
   set trunk_net $next
   incr stage
 
-  set tap_net [odb::dbNet_create $block pix_clk_tap_$tap]
+  set tap_net [odb::dbNet_create $block pix_clk_tap_${tap}_net]
   $tap_net setSigType CLOCK
   place_buffer pix_clk_tap_$tap [expr {$trunk_x + $buffer_width + 2.0}] $y $trunk_net $tap_net
   lappend tap_nets [$tap_net getName]
@@ -137,7 +139,7 @@ foreach {tap tap_y} $taps {
     if {[string match sg13g2_slgcp* [$master getName]]
         && [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]] > $::env(CTS_WIDE_GATE_FANOUT)} {
       if {$wide_net eq ""} {
-        set wide_net [odb::dbNet_create $block pix_clk_${tap}_wide]
+        set wide_net [odb::dbNet_create $block pix_clk_${tap}_wide_net]
         $wide_net setSigType CLOCK
         place_buffer pix_clk_${tap}_wide [expr {$trunk_x - $buffer_width - 2.0}] $y $trunk_net $wide_net
         lappend tap_nets [$wide_net getName]
@@ -168,7 +170,7 @@ foreach {tap tap_y} $taps {
 # at the registers that take its data
 lassign [port_location cfg_clk] cfg_x cfg_y
 set cfg_net [[$block findBTerm cfg_clk] getNet]
-set cfg_root [odb::dbNet_create $block cfg_clk_root]
+set cfg_root [odb::dbNet_create $block cfg_clk_root_net]
 $cfg_root setSigType CLOCK
 set cfg_loads [clock_loads $cfg_net]
 place_buffer cfg_clk_root $cfg_x [expr {$cfg_y - 12.0}] $cfg_net $cfg_root

@@ -1,3 +1,97 @@
+# clock fanout split
+# The tree builder leaves the root buffer of a small gated tree driving up to 32 leaf buffers, past the kit's fanout
+# limit of 8, and repair_design never touches clock nets. Every clock driver with more than 8 loads gets its loads
+# split by bisection into groups of at most 8, each behind a buf_16 at the centre of its group.
+set block [ord::get_db_block]
+set split_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set max_clock_fanout 8
+
+proc ::clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(clkbuf_|clkload|(pix|cfg)_clk_)} [$inst getName]] || [[$iterm getMTerm] getName] eq "GCLK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ::input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc ::bisect {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set points {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -integer -index $index $points]
+  set half [expr {[llength $points] / 2}]
+  set groups {}
+  foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    lappend groups {*}[bisect [lmap point $part {lindex $point 2}] $limit]
+  }
+  return $groups
+}
+
+set pending {}
+foreach net [$block getNets] {
+  if {[clock_driver $net] ne "" && [llength [input_loads $net]] > $max_clock_fanout} {
+    lappend pending $net
+  }
+}
+set split_count 0
+set split_nets 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set groups [bisect [input_loads $net] $max_clock_fanout]
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set group_net [odb::dbNet_create $block clknet_split_${split_count}_net]
+    $group_net setSigType CLOCK
+    set inst [odb::dbInst_create $block $split_buffer clkbuf_split_$split_count]
+    $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$inst findITerm X] connect $group_net
+    incr split_count
+  }
+  incr split_nets
+  if {[llength $groups] > $max_clock_fanout} {
+    lappend pending $net
+  }
+}
+utl::info FLW 960 "$split_count clock buffers added on $split_nets nets over a fanout of $max_clock_fanout"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/hoverla_shp_flow.sdc

@@ -19,10 +19,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The sign-off extraction reads about 12% more capacitance at the slow corner, and the resizer rebuffers a net on its
+# own Steiner estimate, which runs short of the routed wire. Slew and capacitance are repaired with a 20% margin and
+# every wire over 600 um is buffered, so that the SRAM inputs (0.595 ns limit) and the long select nets hold in
+# sign-off. Setup is repaired to 0.3 ns for the same reason.
 global_route -start_incremental
-repair_design_helper
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600 -match_cell_footprint -verbose
 # the route stage drops the flow's slack margins, so the hold margin of the earlier stages is given here
-repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose
+repair_timing -setup_margin 0.3 -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -53,8 +57,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1
-if {[check_antennas]} {
+# antenna rounds
+# one round can leave a net over the limit when its diode lands on a new jumper, so the repair runs until the check
+# is clean or four rounds have gone by
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter 64 -verbose 1
 }
+utl::info FLW 991 "antenna repair ended after $round rounds"

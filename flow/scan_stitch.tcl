@@ -174,19 +174,38 @@ proc scan::input_net {port} {
   return $net
 }
 
-# the last register drives the port's buffer in place of the tie cell that held scan_out low
-proc scan::drive_port {port net} {
-  set bterm [[ord::get_db_block] findBTerm $port]
+# the last register drives the port's buffer, in place of the tie cell that held scan_out low, through an AND with
+# scan_en beside the port, because scan_out must stay 0 in functional operation
+proc scan::drive_port {port net enable} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
   set target $bterm
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [$box xMin] [$box yMin]]
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
       set target [$inst findITerm A]
+      set location [$inst getLocation]
     }
   }
+
+  regsub -all {[][]} $port _ base
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] ${base}gate]
+  set gated [odb::dbNet_create $block ${base}gate_net]
+  set core [$block getCoreArea]
+  lassign $location x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
+  [$gate findITerm X] connect $gated
+
   set old [$target getNet]
   $target disconnect
-  $target connect $net
+  $target connect $gated
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [net_loads $old]] == 0} {
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]
@@ -238,7 +257,7 @@ proc scan::stitch {} {
         connect [$inst findITerm SCE] $enable
         set previous [output_net $inst]
       }
-      drive_port "scan_out\[$chain\]" $previous
+      drive_port "scan_out\[$chain\]" $previous $enable
       puts $report [format "%-6d %-8s %7d  %-10s %s / %s" $chain $clock [llength $ordered] "scan_in\[$chain\]" \
         [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
       incr stitched [llength $ordered]

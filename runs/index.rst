@@ -19,14 +19,18 @@ cts_1       CTS       0       0       repaired  repaired  --       --    866,726
 cts_2       CTS       0       0       repaired  repaired  --       --    855,003  2.648    trunk, 2,820 hold
 cts_5       CTS       0       0       0.184     0.034     --       --    815,333  2.648    trunk, 108 hold
 route_1     route     -0.766  -6.403  0.123     0.029     0        0     819,236  2.280    no post-route repair
-route_2     route     0       0       0.140     0.056     0        0     819,349  2.280    the result
+route_2     route     0       0       0.140     0.056     0        0     819,349  2.280    best setup
+route_3     route     -1.036  -81.120 0.174     0.052     0        0     822,593  2.416    sign-off fixes
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
 of ``route_2`` went on to ``make final`` (GDS, 6_final.odb) and
-``make handoff``.
+``make handoff``. ``route_3`` rebuilt from placement with the fixes for the
+sign-off findings below (record ``route_3``). It cleared the parasitics,
+fanout, capacitance and antenna findings, but its setup is worse, so
+``route_2`` stays the best routed result for setup.
 
-The sign-off timing check on that database (``signoff run --only timing``)
+The sign-off timing check on the ``route_2`` database (``signoff run --only timing``)
 extracts at the slow corner with 12% more capacitance than the flow's
 extraction and fails:
 

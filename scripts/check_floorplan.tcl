@@ -315,6 +315,28 @@ proc net_loads {net} {
 }
 
 # follows a net through buffers to the scan data pins and output ports that it reaches
+# true if a net comes from the named input port through buffers
+proc from_port {net port} {
+  for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -332,6 +354,12 @@ proc scan_successors {net} {
         lappend found [list flop $inst]
       } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [regexp {^sg13g2_dlygate} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_and2_} [[$inst getMaster] getName]]} {
+        # the output gate that holds scan_out low outside shift
+        set other [expr {$pin eq "A" ? "B" : "A"}]
+        if {[from_port [[$inst findITerm $other] getNet] scan_en]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
       }
     }
   }
