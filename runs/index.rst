@@ -49,3 +49,7 @@ electrical   slew at SRAM inputs up to 1.024 ns at slow (``g_buffer[1]``
 clocks       port register skew 0.539 ns on pix_clk and 0.666 ns on cfg_clk,
              against 0.5
 ============ ==================================================================
+
+The whole sign-off run on ``route_3`` is recorded in ``signoff_1``: 26 checks
+pass, among them DRC and LVS, and slack, clocks and electrical fail with the
+figures listed in signoff/pending. Its main figures are in runs/signoff.csv.

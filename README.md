@@ -11,10 +11,11 @@ AXI4-Lite on a divided `cfg_clk`. The block is 1,850 x 1,410 um with about
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. The whole `signoff` run on the routed
-design (route 3) ends SIGNOFF OPEN: every check passes except setup on the
-window select nets, SRAM input slew, port buffers on ten scan ports and
-port-register skew, which stand in signoff/pending with their figures.
+The design is **not signed off**. In the whole `signoff` run on the routed
+design (route 3, runs/signoff_1.rst) 26 checks pass, DRC and LVS among them.
+Setup on the window select nets, SRAM input slew, port buffers on ten scan
+ports and port-register skew fail, and stand in signoff/pending with their
+figures, so the run with that list in place is open, not passed.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ unless the row names another source.
 | static IR drop | 3% per rail | passes `signoff` ir | met |
 | grid current density | DC limits | at most 15.8% of the limit (Metal1) | met |
 | utilization at placement | 53% | 52.5% | met |
-| DRC and LVS | clean | see Status | |
+| DRC and LVS | clean, no waiver | DRC clean (main rules; density not checked), LVS clean | met |
 | coverage | 90% lines and branches | 99.7% and 98.4% | met |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | met |
 | scan | eight chains, shift through all | 8 chains, 5,451 flops, pattern through every chain | met |
