@@ -29,9 +29,10 @@ unless the row names another source.
 | throughput | 1 pixel per clock | 1,000,000 pixels per million clocks | met |
 | latency | constant, in a register | 22 clocks + 2 lines on every pixel | met |
 | setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | -1.666 ns on 189 endpoints (route 2: -0.169 ns on 9) | open |
-| class-hysteresis loop, slow | closes in one cycle | +6.30 ns slack (flow timing, route 2) | met |
-| gain-smoother loop, slow | closes in one cycle | +2.47 ns slack (flow timing, route 2) | met |
-| hold, slow and fast, both modes | >= 0 | met | met |
+| class-hysteresis loop, slow | closes in one cycle | +6.272 ns slack (runs/loops.rst) | met |
+| gain-smoother loop, slow | closes in one cycle | +2.443 ns slack (runs/loops.rst) | met |
+| SRAM read, slow | setup met | +0.606 ns slack (runs/loops.rst) | met |
+| hold, slow and fast, both modes | >= 0 | +0.055 ns worst | met |
 | insertion delay, every clock pin | at most 2.7 ns | 2.466 ns slow, 1.090 ns fast | met |
 | idle standard-cell power | at most 15% of full load | 13.8% (5.48 of 39.7 mW, final netlist with parasitics) | met |
 | gated flops | at least 90% | 96.8% (5,278 of 5,455), at most one gate on a path | met |
