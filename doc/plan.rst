@@ -381,3 +381,15 @@ The RTL is frozen at ``COARSE_ROWS`` = 5 with the outline above: a die of
 and 11.34 um, set in flow/config.mk. A change to the RTL after the freeze
 needs a reason from a report, a review or a failing test, and its commit
 message gives it.
+
+Changes after the freeze:
+
+* ``shp_window`` (window select): the lane select register was one 3-bit
+  register whose decoded nets reached the lane multiplexers of all four line
+  buffers across the die. The sign-off timing of the routed design (route 3,
+  slow corner) failed setup by 1.666 ns on 189 endpoints, all from
+  ``u_front.u_window.entry_lane`` to ``window``. Each line buffer now has its
+  own registered one-hot copy (``entry_select``), kept apart in synthesis by
+  a keep attribute, so that every select net stays beside its multiplexers.
+  Behaviour is unchanged: the bench passes all twelve runs and the mutant
+  figures are the same.

@@ -86,7 +86,6 @@ module shp_window #(
   logic       entry_sol;
   logic       entry_eol;
   logic       entry_sof;
-  logic [2:0] entry_lane;
   logic [9:0] entry_pixel;
   logic       entry_clk;
 
@@ -113,8 +112,33 @@ module shp_window #(
     entry_sol <= column_sol;
     entry_eol <= column_eol;
     entry_sof <= column_sof;
-    entry_lane <= column_lane;
     entry_pixel <= column_pixel;
+  end
+
+  // lane select, one decoded copy for each line buffer
+  // A single select register fans out to the lane multiplexers of every
+  // line buffer, which sit beside their SRAMs across the width of the die,
+  // and that net missed setup in the sign-off timing of the routed layout.
+  // Each buffer therefore gets its own one-hot copy, kept apart in
+  // synthesis so that it can be placed beside the multiplexers that it
+  // drives (the keep attribute stops synthesis from merging the
+  // copies). Lanes 5 to 7 select lane 5.
+  logic [5:0] lane_decoded;
+
+  always_comb begin
+    for (int lane = 0; lane < 5; lane++) begin
+      lane_decoded[lane] = column_lane == 3'(lane);
+    end
+    lane_decoded[5] = column_lane >= 3'd5;
+  end
+
+  logic [BUFFERS-1:0][5:0] entry_select;
+
+  for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_select
+    (* keep *)
+    always_ff @(posedge entry_clk) begin
+      entry_select[buffer] <= lane_decoded;
+    end
   end
 
   // pixel of the entering column from each buffer
@@ -127,14 +151,10 @@ module shp_window #(
     assign lanes = line_words[buffer];
 
     always_comb begin
-      case (entry_lane)
-        3'd0:    lane_pixel = lanes[0];
-        3'd1:    lane_pixel = lanes[1];
-        3'd2:    lane_pixel = lanes[2];
-        3'd3:    lane_pixel = lanes[3];
-        3'd4:    lane_pixel = lanes[4];
-        default: lane_pixel = lanes[5];
-      endcase
+      lane_pixel = '0;
+      for (int lane = 0; lane < 6; lane++) begin
+        lane_pixel |= lanes[lane] & {10{entry_select[buffer][lane]}};
+      end
     end
 
     assign buffer_pixels[buffer] = lane_pixel;
