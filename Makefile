@@ -69,6 +69,10 @@ signoff: final handoff
 	DATABASE=$(FINAL_ODB) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl || rc=1; \
 	scripts/reset_x_check.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/reset_x_final || rc=1; \
 	tclsh scripts/check_floorplan.tcl $(FLOW_PLACED) flow/config.mk || rc=1; \
+	mkdir -p $(CHECKS); \
+	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -exit -no_init -no_splash -threads 2 scripts/report_loops.tcl > $(CHECKS)/loops.rpt 2>&1 || rc=1; \
+	grep -A3 "^== \|slack" $(CHECKS)/loops.rpt | grep "^==\|slack" || rc=1; \
 	exit $$rc
 
 # each own check must reject its bad input

@@ -4,10 +4,23 @@
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
-# buf_16 stages, about 0.11 ns each at the slow corner, that hold back ungated registers, the SRAMs and cfg_clk
-export CTS_UNGATED_STAGES = 3
-export CTS_SRAM_STAGES = 2
-export CTS_CFG_STAGES = 7
+# buf_16 stages, about 0.11 ns each at the slow corner, that bring the branches of the trunk to one arrival
+# (clock_trunk.tcl). In sign-off of route 3 the ungated pix_clk registers clocked 0.52 to 0.60 ns after the pix_clk
+# mean, past the port register limit of 0.5 ns, with three stages before them and none before the gates. Fewer
+# stages there could not close that, since the tree builder gives them a tree about as deep whatever the stages
+# (one stage: 2.41 to 2.46 ns, none: 1.70 ns, at placement), so the gated branches are held back instead: two stages
+# before the gates and three before the gate of the active registers. The ungated registers on port paths have a
+# tree of their own, and one stage before it left them 0.40 to 0.49 ns ahead of the mean; three stages take about
+# 0.25 ns each there. cfg_clk follows the active registers, which
+# take its settings (plan: within 0.1 ns), and its few ungated registers get four more stages, as they clocked
+# 0.69 ns ahead of the cfg_clk mean. Three stages before the SRAMs keep them ahead of their read registers.
+export CTS_GATE_STAGES = 2
+export CTS_WIDE_GATE_STAGES = 3
+export CTS_UNGATED_STAGES = 1
+export CTS_PORT_STAGES = 3
+export CTS_SRAM_STAGES = 3
+export CTS_CFG_STAGES = 9
+export CTS_CFG_UNGATED_STAGES = 4
 export CTS_WIDE_GATE_FANOUT = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -84,6 +84,34 @@ foreach iterm [clock_loads $port_net] {
 }
 set logic_y [expr {$logic_y / max(1, [llength $logic_loads])}]
 
+# registers on port paths
+# Sign-off holds the registers that ports reach, or that reach ports, within 0.5 ns of their clock's mean arrival.
+# The ungated ones among them are the stream handshakes, the output FIFO pointers and the reset synchronizer, and on
+# the tree of all the ungated registers, five levels deep across the die, they clocked 0.52 to 0.60 ns after the
+# mean (route 3). They get a tree of their own, held back by CTS_PORT_STAGES from the tap.
+# scan_en and test_mode reach every scan register in the flow's constraints, which leave them free, and are left out
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {scan_en test_mode pix_clk cfg_clk}} {
+    lappend data_inputs $port
+  }
+}
+foreach path [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100] {
+  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
+}
+# the few pix_clk registers that send to cfg_clk (the status bits) go with them, since the plan balances the two
+# clocks at the registers that exchange data
+foreach path [find_timing_paths -from [get_clocks pix_clk] -to [get_clocks cfg_clk] -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
+}
+utl::info FLW 972 "[dict size $port_registers] cells on port paths or sending to cfg_clk"
+
 # tap points from north to south: the logic centroid, then each row channel
 set taps [list logic $logic_y]
 set row 0
@@ -127,11 +155,16 @@ foreach {tap tap_y} $taps {
     set loads [expr {[dict exists $row_loads [string range $tap 3 end]] ? [dict get $row_loads [string range $tap 3 end]] : {}}]
   }
 
-  # registers that no gate holds are held back by the gate and the gated tree that the others pass, and the SRAMs
-  # by less, so that they clock about 0.3 ns ahead of their read registers
+  # Gated registers pass a gate (about 0.26 ns) and a small tree, and ungated ones a tree of five levels across the
+  # die, so each kind gets its own branch from the tap with stages that bring its registers near one arrival:
+  # CTS_GATE_STAGES before the gates, CTS_WIDE_GATE_STAGES before the gate of the active registers,
+  # CTS_UNGATED_STAGES before the ungated registers, CTS_PORT_STAGES before the ungated registers on port paths, and
+  # CTS_SRAM_STAGES before the SRAMs, which clock ahead of their read registers.
   set held_net ""
+  set ports_net ""
   set sram_net ""
   set wide_net ""
+  set gate_net ""
   foreach iterm $loads {
     set master [[$iterm getInst] getMaster]
     # a gate with a die-wide fanout (the active registers) needs the deepest tree below it, so it takes the trunk
@@ -142,21 +175,44 @@ foreach {tap tap_y} $taps {
         set wide_net [odb::dbNet_create $block pix_clk_${tap}_wide_net]
         $wide_net setSigType CLOCK
         place_buffer pix_clk_${tap}_wide [expr {$trunk_x - $buffer_width - 2.0}] $y $trunk_net $wide_net
+        set wide_net [delay_chain pix_clk_${tap}_wide_held $::env(CTS_WIDE_GATE_STAGES) \
+          [expr {$trunk_x - 60.0}] $y $wide_net]
         lappend tap_nets [$wide_net getName]
       }
       set target $wide_net
     } elseif {[string match sg13g2_slgcp* [$master getName]]} {
-      set target $tap_net
+      if {$gate_net eq ""} {
+        set gate_net [delay_chain pix_clk_${tap}_gate $::env(CTS_GATE_STAGES) [expr {$trunk_x + 20.0}] \
+          [expr {$y + 16.0}] $tap_net]
+        if {[$gate_net getName] ni $tap_nets} {
+          lappend tap_nets [$gate_net getName]
+        }
+      }
+      set target $gate_net
     } elseif {[$master isBlock]} {
       if {$sram_net eq ""} {
-        set sram_net [delay_chain pix_clk_${tap}_sram $::env(CTS_SRAM_STAGES) [expr {$trunk_x + 20.0}] $y $tap_net]
-        lappend tap_nets [$sram_net getName]
+        set sram_net [delay_chain pix_clk_${tap}_sram $::env(CTS_SRAM_STAGES) [expr {$trunk_x + 20.0}] \
+          [expr {$y + 8.0}] $tap_net]
+        if {[$sram_net getName] ni $tap_nets} {
+          lappend tap_nets [$sram_net getName]
+        }
       }
       set target $sram_net
+    } elseif {[dict exists $port_registers [[$iterm getInst] getName]]} {
+      if {$ports_net eq ""} {
+        set ports_net [delay_chain pix_clk_${tap}_port $::env(CTS_PORT_STAGES) [expr {$trunk_x + 20.0}] \
+          [expr {$y - 8.0}] $tap_net]
+        if {[$ports_net getName] ni $tap_nets} {
+          lappend tap_nets [$ports_net getName]
+        }
+      }
+      set target $ports_net
     } else {
       if {$held_net eq ""} {
         set held_net [delay_chain pix_clk_${tap}_held $::env(CTS_UNGATED_STAGES) [expr {$trunk_x + 20.0}] $y $tap_net]
-        lappend tap_nets [$held_net getName]
+        if {[$held_net getName] ni $tap_nets} {
+          lappend tap_nets [$held_net getName]
+        }
       }
       set target $held_net
     }
@@ -167,7 +223,9 @@ foreach {tap tap_y} $taps {
 }
 
 # cfg_clk is buffered at its pin, so that the port drives one short net, and then held back to the arrival of pix_clk
-# at the registers that take its data
+# at the registers that take its data. Its few ungated registers (the register bus handshake and the reset
+# synchronizer) are held back further, to the arrival of the gated ones: without that they clocked 0.69 ns ahead of
+# the cfg_clk mean, past sign-off's port register limit of 0.5 ns.
 lassign [port_location cfg_clk] cfg_x cfg_y
 set cfg_net [[$block findBTerm cfg_clk] getNet]
 set cfg_root [odb::dbNet_create $block cfg_clk_root_net]
@@ -175,11 +233,23 @@ $cfg_root setSigType CLOCK
 set cfg_loads [clock_loads $cfg_net]
 place_buffer cfg_clk_root $cfg_x [expr {$cfg_y - 12.0}] $cfg_net $cfg_root
 set cfg_tap [delay_chain cfg_clk_held $::env(CTS_CFG_STAGES) $cfg_x [expr {$cfg_y - 12.0}] $cfg_root]
+set cfg_ungated ""
 foreach iterm $cfg_loads {
   $iterm disconnect
-  $iterm connect $cfg_tap
+  if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $cfg_tap
+  } else {
+    if {$cfg_ungated eq ""} {
+      set cfg_ungated [delay_chain cfg_clk_ungated $::env(CTS_CFG_UNGATED_STAGES) [expr {$cfg_x + 20.0}] \
+        [expr {$cfg_y - 20.0}] $cfg_tap]
+    }
+    $iterm connect $cfg_ungated
+  }
 }
 lappend tap_nets [$cfg_tap getName]
+if {$cfg_ungated ne "" && [$cfg_ungated getName] ni $tap_nets} {
+  lappend tap_nets [$cfg_ungated getName]
+}
 
 # every gated clock is listed as well, because the tree builder gives a tree only to listed nets
 set gated_nets {}

@@ -62,11 +62,19 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/sram_drivers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
 # repair
+# Sign-off's extraction reads about 12% more capacitance at the slow corner than the flow's estimates, so slew and
+# capacitance are repaired with a 15% margin from placement on, and setup with 0.2 ns, so that the routed design
+# needs little repair after detailed routing.
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+# the SRAM input drivers (sram_drivers.tcl) must stay
+export SKIP_BUFFER_REMOVAL = 1
 
 # clock tree, routing and finishing
 include $(FLOW_SCRIPTS)/backend.mk

@@ -20,7 +20,7 @@ SYNTH_INPUTS = design.json $(DESIGN_SOURCES) flow/config.mk flow/design_files.tc
 FLOORPLAN_INPUTS = flow/config.mk flow/strict_names.tcl flow/tracks.tcl flow/routing_layers.tcl \
 	flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/check_supplies.tcl \
 	constraints/hoverla_shp_flow.sdc constraints/hoverla_shp_func.sdc
-PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl \
+PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/sram_drivers.tcl flow/post_detail_place.tcl \
 	flow/check_place.tcl flow/check_timing.tcl constraints/hoverla_shp_func.sdc constraints/hoverla_shp_shift.sdc
 CTS_INPUTS = flow/backend.mk flow/clock_trunk.tcl flow/post_cts.tcl \
 	constraints/hoverla_shp_flow.sdc constraints/hoverla_shp_func.sdc

@@ -32,7 +32,35 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
+utl::info FLW 980 "$count diodes placed at SRAM inputs"
+
+# diodes at the gates that the SRAMs drive
+# The abstract gives the SRAM outputs no diffusion area either, and the kit's antenna deck counts a driver only where
+# a lower metal joins it, so each gate on an SRAM output net gets a diode beside it as well.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} {
+        continue
+      }
+      set cell [odb::dbInst_create $block $diode "sram_load_diode_$gates"]
+      lassign [[$load getInst] getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr gates
+    }
+  }
+}
+utl::info FLW 981 "$gates diodes placed at gates driven by SRAM outputs"
 global_connect
 detailed_placement
 check_placement -verbose
-utl::info FLW 980 "$count diodes placed at SRAM inputs"

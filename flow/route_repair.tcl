@@ -19,14 +19,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The sign-off extraction reads about 12% more capacitance at the slow corner, and the resizer rebuffers a net on its
-# own Steiner estimate, which runs short of the routed wire. Slew and capacitance are repaired with a 20% margin and
-# every wire over 600 um is buffered, so that the SRAM inputs (0.595 ns limit) and the long select nets hold in
-# sign-off. Setup is repaired to 0.3 ns for the same reason.
+# The sign-off extraction reads about 12% more capacitance at the slow corner, so slew and capacitance are repaired
+# with a 15% margin, as in the earlier stages. Setup is repaired to 0.1 ns. A larger setup margin and the buffering of
+# every wire over 600 um made the routed design worse (route 3): the resizer judges each net that it has just changed
+# without any wire (EST-0027), and the rerouted nets came back longer than it assumed. The SRAM inputs have drivers
+# of their own from placement on, and the window select nets are local since the select register was split by buffer.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 600 -match_cell_footprint -verbose
+repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint -verbose
 # the route stage drops the flow's slack margins, so the hold margin of the earlier stages is given here
-repair_timing -setup_margin 0.3 -hold_margin 0.05 -verbose
+repair_timing -setup_margin 0.1 -hold_margin 0.05 -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 

@@ -161,9 +161,30 @@ proc scan::output_net {inst} {
   return [$iterm getNet]
 }
 
+# a port buffer of the scan ports, beside the port's pin and inside the core
+proc scan::port_buffer {port name} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # an input port's net, past the buffer that the flow puts at every port
+# The flow buffers only the ports that drive logic before stitching, so a scan input without a load gets its buffer
+# here: sign-off wants a buffer at every port that switches.
 proc scan::input_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${port}_port_net]
+    $bterm connect $net
+  }
   set loads [net_loads $net]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
@@ -171,7 +192,16 @@ proc scan::input_net {port} {
       return [[$inst findITerm X] getNet]
     }
   }
-  return $net
+  regsub -all {[][]} $port _ base
+  set buffer [port_buffer $port ${base}buffer]
+  set buffered [odb::dbNet_create $block ${base}buffer_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  return $buffered
 }
 
 # the last register drives the port's buffer, in place of the tie cell that held scan_out low, through an AND with
@@ -191,6 +221,26 @@ proc scan::drive_port {port net enable} {
   }
 
   regsub -all {[][]} $port _ base
+  # a port that a tie cell held has no buffer of its own, so it gets one, and the tie cell goes
+  if {$target eq $bterm} {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block ${base}port_net]
+      $bterm connect $port_net
+    }
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {![regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+          error "$port is driven by [[$iterm getInst] getName], not by a tie cell"
+        }
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    set buffer [port_buffer $port ${base}buffer]
+    [$buffer findITerm X] connect $port_net
+    set target [$buffer findITerm A]
+    set location [$buffer getLocation]
+  }
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] ${base}gate]
   set gated [odb::dbNet_create $block ${base}gate_net]
   set core [$block getCoreArea]
