@@ -18,6 +18,51 @@ proc ::extract_signoff_slow {name} {
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
+# A net that repair_design cannot rebuffer (makeBufferedNet fails on some routed nets, and the kit has the nand3
+# only at size 1) gets an sg13g2_buf_4 beside its driver that takes all its loads. The violators are read from the
+# timer's own report, since OpenSTA gives no list of them.
+proc ::buffer_slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      utl::error FLW 993 "slew violator $name not found"
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set nets [$db_net getName] [list $db_net [get_full_name $net]]
+  }
+  set count 0
+  dict for {name entry} $nets {
+    lassign $entry db_net sta_name
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -net $sta_name -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name slew_buffer_${::repair_round}_$count -net_name slew_buffer_${::repair_round}_${count}_net
+    utl::info FLW 994 "slew buffer on $name, driven by [[$driver getInst] getName]"
+    incr count
+  }
+  return $count
+}
+
 proc ::cell_states {block} {
   set states [dict create]
   foreach inst [$block getInsts] {
@@ -33,12 +78,13 @@ set block [ord::get_db_block]
 # every new, moved or resized cell. A second round checks the rerouted nets. A larger setup margin and the buffering
 # of every wire over 600 um made route 3 worse: the resizer judges each net that it has just changed without any
 # wire (EST-0027), and the rerouted nets came back longer than it assumed.
-for {set repair_round 1} {$repair_round <= 2} {incr repair_round} {
-  extract_signoff_slow 5_4_repair_$repair_round
+for {set ::repair_round 1} {$::repair_round <= 2} {incr ::repair_round} {
+  extract_signoff_slow 5_4_repair_$::repair_round
   set before [cell_states $block]
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+  buffer_slew_violators
   repair_timing -setup_margin 0.1 -hold_margin 0.08 -skip_buffer_removal -verbose
   detailed_placement
   check_placement -verbose
@@ -64,7 +110,7 @@ for {set repair_round 1} {$repair_round <= 2} {incr repair_round} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 990 "repair round $repair_round: [dict size $touched] nets rerouted"
+  utl::info FLW 990 "repair round $::repair_round: [dict size $touched] nets rerouted"
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
   if {[dict size $touched] == 0} {
