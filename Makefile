@@ -1,6 +1,8 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/hoverla_shp.toml
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv from a whole run (make signoff SIGNOFF_FLAGS=--record)
+SIGNOFF_FLAGS ?=
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
@@ -59,7 +61,7 @@ timing-check: final
 
 signoff: final handoff
 	@rc=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || rc=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || rc=1; \
 	DATABASE=$(FINAL_ODB) SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl || rc=1; \
@@ -71,7 +73,7 @@ signoff: final handoff
 	tclsh scripts/check_floorplan.tcl $(FLOW_PLACED) flow/config.mk || rc=1; \
 	mkdir -p $(CHECKS); \
 	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  openroad -exit -no_init -no_splash -threads 2 scripts/report_loops.tcl > $(CHECKS)/loops.rpt 2>&1 || rc=1; \
+	  sta -no_init -no_splash -threads 2 -exit scripts/report_loops.tcl > $(CHECKS)/loops.rpt 2>&1 || rc=1; \
 	grep -A3 "^== \|slack" $(CHECKS)/loops.rpt | grep "^==\|slack" || rc=1; \
 	exit $$rc
 
