@@ -1,8 +1,10 @@
 Runs
 ====
 
-Every run used the flow in ``flow/`` on 8 threads, from the same placed
-database. Timing is the func mode at the slow corner for setup and at both
+Every run used the flow in ``flow/`` on 8 threads. Runs up to ``route_3``
+started from the same placed database; ``cts_6`` to ``cts_11`` and
+``route_4`` from the placed database of the split window select (record
+``route_4``). Timing is the func mode at the slow corner for setup and at both
 corners for hold. Placement and clock tree figures rest on placement
 parasitics, routed figures on the flow's extraction. The SRAM has slow, typical
 and fast views, so no figure here rests on a typical-only model. Area is the
@@ -21,6 +23,10 @@ cts_5       CTS       0       0       0.184     0.034     --       --    815,333
 route_1     route     -0.766  -6.403  0.123     0.029     0        0     819,236  2.280    no post-route repair
 route_2     route     0       0       0.140     0.056     0        0     819,349  2.280    best setup
 route_3     route     -1.036  -81.120 0.174     0.052     0        0     822,593  2.416    sign-off fixes
+cts_11      CTS       0       0       0.068     0.047     --       --    821,286  2.594    clock branches
+route_4     route     0       0       0.075     0.004     0        0     825,536  2.426    RTL select split
+route_5     route     0       0       0.243     0.071     0        0     826,040  2.424    clean rebuild
+route_6     route     0       0       0.243     0.067     0        0     826,071  2.424    slew buffer
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -53,3 +59,14 @@ clocks       port register skew 0.539 ns on pix_clk and 0.666 ns on cfg_clk,
 The whole sign-off run on ``route_3`` is recorded in ``signoff_1``: 26 checks
 pass, among them DRC and LVS, and slack, clocks and electrical fail with the
 figures listed in signoff/pending. Its main figures are in runs/signoff.csv.
+
+``route_4`` rebuilt from synthesis with the split window select, the SRAM
+input drivers, the scan port buffers and the new clock branches (record
+``route_4``). Its sign-off timing run passed the SRAM input slew, the port
+buffers and the port register skew, and left one setup miss (-0.106 ns), one
+hold miss (-0.008 ns) and one slew miss on one lane multiplexer net.
+``route_5`` is ``make signoff`` from a clean checkout (record ``route_5``),
+whose route repair works on sign-off's slow extraction. ``route_6`` reran the
+route stage with a buffer for the slew violator that ``repair_design``
+leaves; synthesis, placement and the tree are those of ``route_5`` by
+content (record ``signoff_2``).

@@ -11,67 +11,76 @@ AXI4-Lite on a divided `cfg_clk`. The block is 1,850 x 1,410 um with about
 
 ![routed layout](runs/routed.png)
 
-The design is **not signed off**. In the whole `signoff` run on the routed
-design (route 3, runs/signoff_1.rst) 26 checks pass, DRC and LVS among them.
-Setup on the window select nets, SRAM input slew, port buffers on ten scan
-ports and port-register skew fail, and stand in signoff/pending with their
-figures, so the run with that list in place is open, not passed.
+The design is **signed off**: the whole `signoff` run on the routed design
+of route 6 ends in SIGNOFF PASS, 29 checks passed, DRC and LVS among them,
+with nothing on the pending list (runs/signoff_2.rst). The project's own
+scripts pass on the same database. `make signoff` from a clean checkout ran
+end to end on commit `85b4ffd` (runs/route_5.rst).
 
 ## Targets and results
 
-Figures come from the routed design of commit `d525f6f` (route 3, flow as
-committed there): the whole `signoff` run and the project's own scripts on it,
-unless the row names another source.
+Figures come from the routed design of commit `9e81e2f` (route 6, the route
+stage of a clean rebuild run again with that commit's route repair): the whole
+`signoff` run and the project's own scripts on it (runs/signoff_2.rst), unless
+the row names another source.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | output against the model | bit-exact on every test frame | 12 of 12 runs pass on RTL, on the synthesized and on the final netlist | met |
 | throughput | 1 pixel per clock | 1,000,000 pixels per million clocks | met |
 | latency | constant, in a register | 22 clocks + 2 lines on every pixel | met |
-| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | -1.666 ns on 189 endpoints (route 2: -0.169 ns on 9) | open |
-| class-hysteresis loop, slow | closes in one cycle | +6.272 ns slack (runs/loops.rst) | met |
-| gain-smoother loop, slow | closes in one cycle | +2.443 ns slack (runs/loops.rst) | met |
-| SRAM read, slow | setup met | +0.606 ns slack (runs/loops.rst) | met |
-| hold, slow and fast, both modes | >= 0 | +0.055 ns worst | met |
-| insertion delay, every clock pin | at most 2.7 ns | 2.466 ns slow, 1.090 ns fast | met |
-| idle standard-cell power | at most 15% of full load | 13.8% (5.48 of 39.7 mW, final netlist with parasitics) | met |
-| gated flops | at least 90% | 96.8% (5,278 of 5,455), at most one gate on a path | met |
-| static IR drop | 3% per rail | passes `signoff` ir | met |
-| grid current density | DC limits | at most 15.8% of the limit (Metal1) | met |
-| utilization at placement | 53% | 52.5% | met |
-| DRC and LVS | clean, no waiver | DRC clean (main rules; density not checked), LVS clean | met |
-| coverage | 90% lines and branches | 99.7% and 98.4% | met |
+| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | +0.658 ns (route 3: -1.666 ns on 189 endpoints) | met |
+| class-hysteresis loop, slow | closes in one cycle | +6.413 ns slack (runs/signoff_2.rst) | met |
+| gain-smoother loop, slow | closes in one cycle | +2.647 ns slack (runs/signoff_2.rst) | met |
+| SRAM read, slow | setup met | +0.917 ns slack (runs/signoff_2.rst) | met |
+| hold, slow and fast, both modes | >= 0 | +0.062 ns worst (fast), +0.270 ns at slow | met |
+| port register skew, slow | at most 0.5 ns from the clock's mean | 0.303 ns (pix_clk), 0.182 ns (cfg_clk) | met |
+| insertion delay, every clock pin | at most 2.7 ns | 2.468 ns slow, 1.108 ns fast | met |
+| idle standard-cell power | at most 15% of full load | 14.92% (6.006 of 40.269 mW, final netlist with parasitics) | met |
+| gated flops | at least 90% | 96.8% (5,299 of 5,476), at most one gate on a path | met |
+| static IR drop | 3% per rail | 0.221% (VSS), 0.122% (VDD) | met |
+| grid current density | DC limits | at most 16.55% of the limit (Metal1) | met |
+| utilization at placement | 53% | 52.7% | met |
+| DRC and LVS | clean, no waiver | DRC clean (862 rules; density not checked), LVS clean | met |
+| coverage | 90% lines and branches | 99.7% and 98.3% | met |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | met |
-| scan | eight chains, shift through all | 8 chains, 5,451 flops, pattern through every chain | met |
+| scan | eight chains, shift through all | 8 chains, 5,472 flops, pattern through every chain | met |
 
 ## Status
 
 Closed: specification, reference model, full-size RTL at `COARSE_ROWS` = 5
 (chosen from the first synthesis, doc/plan.rst section Size), testbench,
 constraints for both modes, floorplan, power grid, scan, hand-built clock
-trunk, routing, GDS and the whole sign-off run. The RTL is frozen (doc/plan.rst
-section RTL freeze).
+trunk with balanced branches, routing, GDS, hand-off views and the whole
+sign-off run. The RTL is frozen (doc/plan.rst section RTL freeze); one change
+after the freeze, the split window select, carries its reason there.
+`make signoff` was run from a clean checkout of `85b4ffd` (runs/route_5.rst).
+The figures above come from that build with its route stage and every later
+stage run again at `9e81e2f`, whose only flow change is the route repair.
 
-Open, in signoff/pending:
+Weak points, written down here because no bar of `signoff` fails on them:
 
-- setup at the slow corner on `u_front.u_window.entry_lane` to `window` (the
-  post-route repair margins of route 3 made it worse than route 2, see
-  runs/route_3.rst);
-- SRAM write-bus slew, 1.353 ns against the macro's 0.595 ns;
-- ten scan ports without a port buffer;
-- port-register skew of 0.569 ns (pix_clk) and 0.661 ns (cfg_clk) against
-  0.5 ns.
+- idle power is 14.92% of full load, inside the 15% limit by 0.08 points: the
+  extra clock stages of route 4 run in idle and took it up from 13.8%;
+- a stricter copy of the kit's antenna deck, run by hand on the final GDS,
+  flags the hold delay cell behind `s_axil_rready` at a cumulative ratio of
+  201.3 against 200, from the port's own route; input ports get no diode;
+- density is not checked for the block (the chip's fill is expected to meet
+  it), and the SRAM macro is a black box to DRC and LVS.
 
-Not met from the plan, and not a sign-off bar: the SRAM clocks are 0.13 ns
-early at slow instead of 0.3 ns, and the mean clock arrivals of the two
-domains differ by up to 1.2 ns, against the plan's 0.1 ns. The runs table and
-records are in runs/.
+Not met from the plan, and not a sign-off bar: the SRAM clocks are 0.44 to
+0.54 ns ahead of their read registers at slow, against the plan's 0.3 ns
+(more margin for the SRAM read, less for the write); the cfg_clk registers
+that send settings clock 0.09 ns after the pix_clk registers that take them
+(plan: within 0.1 ns), but the four pix_clk status registers clock 0.22 ns
+before the cfg_clk registers that read them. The runs table and records are
+in runs/.
 
 ## Tools
 
 The sign-off is the `signoff` command of this machine (`signoff help`). It is
 required: only its SIGNOFF PASS signs the design off. The build also needs
-OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA (`sta`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and Python 3.11, and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
@@ -87,8 +96,10 @@ on the placed database, the project's own measurements on the placed design,
 and each check against its bad inputs.
 
 `make signoff` builds the routed design and the hand-off views from a clean
-checkout and runs the whole `signoff` and every own measurement on them. It
-takes about 90 minutes on 8 cores. Other targets: `make synth`, `floorplan`,
+checkout and runs the whole `signoff` and every own measurement on them, and
+writes the loop report to build/checks/loops.rpt. From a clean checkout it
+took 95 minutes on 8 cores (runs/route_5.rst); `make signoff
+SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `route`, `final`, `handoff` (GDS, LEF, Liberty at slow and
 fast, netlist, SPEF and SDC in build/handoff/).
 
