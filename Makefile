@@ -12,7 +12,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 TYP_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: ci model-test bench function early gated-flops reset-x checks-selftest \
-	insertion-delay idle-power current-density scan-shift signoff timing-check
+	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest
 
 GATED_FLOPS = DATABASE=$(FLOW_PLACED) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl
 
@@ -75,7 +75,12 @@ signoff: final handoff
 	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  sta -no_init -no_splash -threads 2 -exit scripts/report_loops.tcl > $(CHECKS)/loops.rpt 2>&1 || rc=1; \
 	grep -A3 "^== \|slack" $(CHECKS)/loops.rpt | grep "^==\|slack" || rc=1; \
+	$(MAKE) --no-print-directory built-selftest || rc=1; \
 	exit $$rc
+
+# the checks that judge a built clock tree must reject their bad inputs on the final database
+built-selftest: final
+	@$(foreach case,$(wildcard tests/cases/insertion_delay_built/*.sdc),$(call expect_failure,$(case),SDC=$(case) DATABASE=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl))
 
 # each own check must reject its bad input
 

@@ -13,6 +13,11 @@ proc fail {reason} {
 set database [env_or DATABASE ""]
 set sdc [env_or SDC constraints/hoverla_shp_func.sdc]
 set limit [env_or LIMIT_NS 2.7]
+# the plan's clocking: the two trees within 0.1 ns at the registers that exchange data, and each SRAM 0.3 ns ahead
+# of its read registers at the slow corner
+set balance_limit [env_or BALANCE_LIMIT_NS 0.1]
+set sram_lead [env_or SRAM_LEAD_NS 0.3]
+set sram_lead_tolerance [env_or SRAM_LEAD_TOLERANCE_NS 0.1]
 set spef_slow [env_or SPEF_SLOW ""]
 set spef_fast [env_or SPEF_FAST ""]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -256,6 +261,7 @@ proc clock_pin_of {inst} {
 }
 
 set pairs [dict create]
+set exchange [dict create]
 foreach {from to} {pix_clk cfg_clk cfg_clk pix_clk} {
   set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
     -endpoint_path_count 16 -unique_paths_to_endpoint]
@@ -264,6 +270,12 @@ foreach {from to} {pix_clk cfg_clk cfg_clk pix_clk} {
     set capture [get_full_name [[$end target_clk_path] pin]]
     if {$launch ne "" && [dict exists $arrival $launch] && [dict exists $arrival $capture]} {
       dict set pairs "$launch $capture" 1
+      # the registers on either side, for the balance of the two trees; a gate's clock pin (the end of a clock
+      # gating check) is not a register
+      dict set exchange "$from $to" launch $launch 1
+      if {[lsearch -exact $gate_pins $capture] < 0} {
+        dict set exchange "$from $to" capture $capture 1
+      }
     }
   }
 }
@@ -292,6 +304,42 @@ foreach corner $corners {
   puts [format "FIGURE crossing_skew_%s_ns %.3f" $corner $worst]
 }
 
+proc mean_arrival {pins corner} {
+  upvar #0 arrival arrival
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    if {[dict exists $arrival $name $corner]} {
+      set sum [expr {$sum + [dict get $arrival $name $corner]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : "none"}]
+}
+
+# Balance of the two trees at the registers that exchange data (the plan: within 0.1 ns): the mean arrival at the
+# registers that capture from the other clock, less the mean at the registers that launch to them, in each direction
+foreach {from to} {pix_clk cfg_clk cfg_clk pix_clk} {
+  if {![dict exists $exchange "$from $to" launch] || ![dict exists $exchange "$from $to" capture]} {
+    lappend failures "no register pair from $from to $to was found, so the balance of the trees is not measured"
+    continue
+  }
+  set launches [dict keys [dict get $exchange "$from $to" launch]]
+  set captures [dict keys [dict get $exchange "$from $to" capture]]
+  foreach corner $corners {
+    set launch_mean [mean_arrival $launches $corner]
+    set capture_mean [mean_arrival $captures $corner]
+    set balance [expr {$capture_mean - $launch_mean}]
+    puts [format "%s to %s at %s: %d launch registers at %.3f ns, %d capture registers at %.3f ns, apart %.3f ns" \
+      $from $to $corner [llength $launches] $launch_mean [llength $captures] $capture_mean $balance]
+    puts [format "FIGURE balance_%s_to_%s_%s_ns %.3f" [string range $from 0 2] [string range $to 0 2] $corner $balance]
+    if {abs($balance) > $balance_limit} {
+      lappend failures [format "the %s registers that take data from %s clock %.3f ns from their senders at %s, %s" \
+        $to $from $balance $corner [format "more than %.2f ns" $balance_limit]]
+    }
+  }
+}
+
 # SRAM clocks against their read registers, which take A_DOUT without another register between
 set sram_pins {}
 set read_pins {}
@@ -314,25 +362,44 @@ if {![llength $sram_pins] || ![llength $read_pins]} {
   puts "NOTE no SRAM with read registers was found, so their clock offset is not measured"
 }
 
-proc mean_arrival {pins corner} {
-  upvar #0 arrival arrival
-  set sum 0.0
-  set count 0
-  foreach name $pins {
-    if {[dict exists $arrival $name $corner]} {
-      set sum [expr {$sum + [dict get $arrival $name $corner]}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : "none"}]
-}
-
 foreach corner $corners {
   set srams [mean_arrival $sram_pins $corner]
   set readers [mean_arrival $read_pins $corner]
   if {$srams ne "none" && $readers ne "none"} {
     puts [format "FIGURE sram_clock_offset_%s_ns %.3f" $corner [expr {$srams - $readers}]]
   }
+}
+
+# The plan clocks each SRAM 0.3 ns before its read registers at the slow corner. Once the tree is built, each SRAM's
+# lead over the mean of its own read registers must lie within SRAM_LEAD_TOLERANCE_NS of that. With ideal clocks
+# every pin has the same latency, so the lead is not judged.
+foreach name $sram_pins {
+  set macro [string range $name 0 end-6]
+  set readers {}
+  foreach end [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat] {
+    set pin [clock_pin_of [$end instance]]
+    if {$pin ne ""} {
+      lappend readers $pin
+    }
+  }
+  set readers [lsort -unique $readers]
+  if {![llength $readers] || ![dict exists $arrival $name slow]} {
+    lappend failures "SRAM $macro has no read register or no clock arrival"
+    continue
+  }
+  set lead [expr {[mean_arrival $readers slow] - [dict get $arrival $name slow]}]
+  puts [format "SRAM %s at slow: clock %.3f ns, %d read registers at %.3f ns, lead %.3f ns" $macro \
+    [dict get $arrival $name slow] [llength $readers] [mean_arrival $readers slow] $lead]
+  if {!$tree_built} {
+    continue
+  }
+  if {abs($lead - $sram_lead) > $sram_lead_tolerance} {
+    lappend failures [format "SRAM %s clocks %.3f ns before its read registers at the slow corner, not %.2f +- %.2f ns" \
+      $macro $lead $sram_lead $sram_lead_tolerance]
+  }
+}
+if {!$tree_built && [llength $sram_pins]} {
+  puts "NOTE clocks are ideal, so the SRAMs' lead over their read registers is not judged"
 }
 
 if {[llength $failures]} {
