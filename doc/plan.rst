@@ -373,6 +373,51 @@ TopMetal1 strap end carries 5.6 mA against a DC limit of 60 mA. The Metal5
 pitch is finer than the drop needs because the grid generator needs a strap of
 each net in every channel.
 
+Clock tree
+----------
+
+``pix_clk`` runs from its pin down the middle channel on a trunk of
+``sg13g2_buf_16`` stages at most 320 um apart, with one tap for the logic
+above the array and one for each SRAM row channel. At each tap the loads split
+into branches, each behind its own chain of ``buf_16`` stages, and the tree
+builder works only below the branch nets and the gates' outputs:
+
+=============================== ================================================
+branch                          stages from the tap (flow/backend.mk)
+=============================== ================================================
+clock gates                     2 (``CTS_GATE_STAGES``)
+gate of the active registers    3, from the trunk itself (``CTS_WIDE_GATE_STAGES``)
+ungated registers               3 (``CTS_PORT_STAGES``); a tap with fewer than 8
+                                of them drives them from one ``buf_4`` instead,
+                                without a tree
+SRAMs                           2 (``CTS_SRAM_STAGES``)
+=============================== ================================================
+
+``cfg_clk`` is buffered at its pin and held back by 8 stages to the arrival of
+the active registers that take its settings; its ungated registers get 4 more.
+
+Two clock offsets of this plan are finer than a stage (about 0.1 ns), so they
+are set by cells in front of the clock pins (flow/clock_offsets.tcl): after the
+tree, on placement parasitics, and again after detailed routing, on extracted
+parasitics, where the cells are sized again and a group still short of its
+target gets more cells.
+
+* Each SRAM clocks 0.3 ns before the mean of its own read registers at the slow
+  corner, since the macro's clock-to-output is 6.4 to 6.6 ns there.
+* The two clocks are balanced within 0.1 ns at the registers that exchange
+  data: the mean arrival of the registers that capture from the other clock
+  is within 0.1 ns of the mean arrival of the registers that launch to them,
+  in both directions and at both corners. The 918 active registers are balanced
+  by the ``cfg_clk`` stages; the four pixel status registers, which send to
+  ``cfg_clk``, get delay cells in front of them.
+* The lone ungated registers of a tap (one at the lower row channel) are held
+  back to the mean of the ``pix_clk`` registers.
+
+scripts/insertion_delay.tcl judges both plan offsets on the final database
+with sign-off's parasitics, beside the insertion delay: it fails when the two
+means differ by more than 0.1 ns, or when an SRAM's lead is outside 0.3 ns
++- 0.1 ns at the slow corner.
+
 RTL freeze
 ----------
 

@@ -11,15 +11,20 @@ export CTS_BUF_DISTANCE = 200
 # (one stage: 2.41 to 2.46 ns, none: 1.70 ns, at placement), so the gated branches are held back instead: two stages
 # before the gates and three before the gate of the active registers. The ungated registers on port paths have a
 # tree of their own, and one stage before it left them 0.40 to 0.49 ns ahead of the mean; three stages take about
-# 0.25 ns each there. cfg_clk follows the active registers, which
-# take its settings (plan: within 0.1 ns), and its few ungated registers get four more stages, as they clocked
-# 0.69 ns ahead of the cfg_clk mean. Three stages before the SRAMs keep them ahead of their read registers.
+# 0.25 ns each there. A tap with fewer ungated registers than CTS_MIN_UNGATED hangs them on its gates' branch.
+# cfg_clk follows the active registers, which take its settings (plan: within 0.1 ns), and its few ungated
+# registers get four more stages, as they clocked 0.69 ns ahead of the cfg_clk mean. Three stages before the SRAMs
+# keep them ahead of their read registers, and post_cts.tcl adds the rest of the planned 0.3 ns lead.
 export CTS_GATE_STAGES = 2
 export CTS_WIDE_GATE_STAGES = 3
-export CTS_UNGATED_STAGES = 1
 export CTS_PORT_STAGES = 3
-export CTS_SRAM_STAGES = 3
-export CTS_CFG_STAGES = 9
+export CTS_MIN_UNGATED = 8
+# the plan's SRAM clock lead over the read registers, and how close post_cts.tcl brings each clock offset to its
+# target at the slow corner
+export SRAM_CLOCK_LEAD = 0.3
+export CLOCK_OFFSET_TOLERANCE = 0.03
+export CTS_SRAM_STAGES = 2
+export CTS_CFG_STAGES = 8
 export CTS_CFG_UNGATED_STAGES = 4
 export CTS_WIDE_GATE_FANOUT = 300
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -7,9 +7,9 @@ proc ::port_location {name} {
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [$box yMax]]
 }
 
-proc ::place_buffer {name x y input output} {
+proc ::place_buffer {name x y input output {cell sg13g2_buf_16}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2.0}]] \
     [ord::microns_to_dbu [expr {floor($y / 3.78) * 3.78 + [ord::dbu_to_microns [[$block getCoreArea] yMin]]}]]
@@ -84,33 +84,13 @@ foreach iterm [clock_loads $port_net] {
 }
 set logic_y [expr {$logic_y / max(1, [llength $logic_loads])}]
 
-# registers on port paths
+# ungated registers
 # Sign-off holds the registers that ports reach, or that reach ports, within 0.5 ns of their clock's mean arrival.
-# The ungated ones among them are the stream handshakes, the output FIFO pointers and the reset synchronizer, and on
-# the tree of all the ungated registers, five levels deep across the die, they clocked 0.52 to 0.60 ns after the
-# mean (route 3). They get a tree of their own, held back by CTS_PORT_STAGES from the tap.
-# scan_en and test_mode reach every scan register in the flow's constraints, which leave them free, and are left out
-set port_registers [dict create]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {scan_en test_mode pix_clk cfg_clk}} {
-    lappend data_inputs $port
-  }
-}
-foreach path [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1 \
-                -unique_paths_to_endpoint] {
-  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName] 1
-}
-foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100] {
-  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
-}
-# the few pix_clk registers that send to cfg_clk (the status bits) go with them, since the plan balances the two
-# clocks at the registers that exchange data
-foreach path [find_timing_paths -from [get_clocks pix_clk] -to [get_clocks cfg_clk] -group_path_count 100000 \
-                -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
-}
-utl::info FLW 972 "[dict size $port_registers] cells on port paths or sending to cfg_clk"
+# Nearly all ungated registers are such: the stream handshakes, the output FIFO pointers and the reset synchronizer.
+# On a tree with the other ungated registers, five levels deep across the die, they clocked 0.52 to 0.60 ns after
+# the mean (route 3); since route 4 the ungated registers of a tap have a tree of their own, held back by
+# CTS_PORT_STAGES. The status registers that send to cfg_clk are among them, and post_cts.tcl sets them to the
+# arrival of their readers.
 
 # tap points from north to south: the logic centroid, then each row channel
 set taps [list logic $logic_y]
@@ -158,66 +138,70 @@ foreach {tap tap_y} $taps {
   # Gated registers pass a gate (about 0.26 ns) and a small tree, and ungated ones a tree of five levels across the
   # die, so each kind gets its own branch from the tap with stages that bring its registers near one arrival:
   # CTS_GATE_STAGES before the gates, CTS_WIDE_GATE_STAGES before the gate of the active registers,
-  # CTS_UNGATED_STAGES before the ungated registers, CTS_PORT_STAGES before the ungated registers on port paths, and
-  # CTS_SRAM_STAGES before the SRAMs, which clock ahead of their read registers.
-  set held_net ""
-  set ports_net ""
-  set sram_net ""
-  set wide_net ""
-  set gate_net ""
+  # CTS_PORT_STAGES before the ungated registers (nearly all of them on port paths), and CTS_SRAM_STAGES before the
+  # SRAMs, which clock ahead of their read registers. The last few picoseconds of the SRAMs and of the status
+  # registers are set after the tree (post_cts.tcl).
+  # A tap with fewer than CTS_MIN_UNGATED ungated registers gives them no tree: one buf_4 from the tap drives them,
+  # outside the tree builder's nets, and post_cts.tcl holds them back to the mean of the pix_clk registers. Route 6
+  # spent three buf_16 stages (68 uW of the idle power) on the single ungated register of a row tap, which the tree
+  # builder then left on the branch's root net, 0.9 ns ahead of the pix_clk mean.
+  set wide {}
+  set gates {}
+  set srams {}
+  set ungated {}
   foreach iterm $loads {
     set master [[$iterm getInst] getMaster]
     # a gate with a die-wide fanout (the active registers) needs the deepest tree below it, so it takes the trunk
     # directly, ahead of the tap's own tree
     if {[string match sg13g2_slgcp* [$master getName]]
         && [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]] > $::env(CTS_WIDE_GATE_FANOUT)} {
-      if {$wide_net eq ""} {
-        set wide_net [odb::dbNet_create $block pix_clk_${tap}_wide_net]
-        $wide_net setSigType CLOCK
-        place_buffer pix_clk_${tap}_wide [expr {$trunk_x - $buffer_width - 2.0}] $y $trunk_net $wide_net
-        set wide_net [delay_chain pix_clk_${tap}_wide_held $::env(CTS_WIDE_GATE_STAGES) \
-          [expr {$trunk_x - 60.0}] $y $wide_net]
-        lappend tap_nets [$wide_net getName]
-      }
-      set target $wide_net
+      lappend wide $iterm
     } elseif {[string match sg13g2_slgcp* [$master getName]]} {
-      if {$gate_net eq ""} {
-        set gate_net [delay_chain pix_clk_${tap}_gate $::env(CTS_GATE_STAGES) [expr {$trunk_x + 20.0}] \
-          [expr {$y + 16.0}] $tap_net]
-        if {[$gate_net getName] ni $tap_nets} {
-          lappend tap_nets [$gate_net getName]
-        }
-      }
-      set target $gate_net
+      lappend gates $iterm
     } elseif {[$master isBlock]} {
-      if {$sram_net eq ""} {
-        set sram_net [delay_chain pix_clk_${tap}_sram $::env(CTS_SRAM_STAGES) [expr {$trunk_x + 20.0}] \
-          [expr {$y + 8.0}] $tap_net]
-        if {[$sram_net getName] ni $tap_nets} {
-          lappend tap_nets [$sram_net getName]
-        }
-      }
-      set target $sram_net
-    } elseif {[dict exists $port_registers [[$iterm getInst] getName]]} {
-      if {$ports_net eq ""} {
-        set ports_net [delay_chain pix_clk_${tap}_port $::env(CTS_PORT_STAGES) [expr {$trunk_x + 20.0}] \
-          [expr {$y - 8.0}] $tap_net]
-        if {[$ports_net getName] ni $tap_nets} {
-          lappend tap_nets [$ports_net getName]
-        }
-      }
-      set target $ports_net
+      lappend srams $iterm
     } else {
-      if {$held_net eq ""} {
-        set held_net [delay_chain pix_clk_${tap}_held $::env(CTS_UNGATED_STAGES) [expr {$trunk_x + 20.0}] $y $tap_net]
-        if {[$held_net getName] ni $tap_nets} {
-          lappend tap_nets [$held_net getName]
-        }
-      }
-      set target $held_net
+      lappend ungated $iterm
     }
-    $iterm disconnect
-    $iterm connect $target
+  }
+  set branches {}
+  if {[llength $ungated] && [llength $ungated] < $::env(CTS_MIN_UNGATED)} {
+    set lone_net [odb::dbNet_create $block pix_clk_${tap}_lone_net]
+    $lone_net setSigType CLOCK
+    place_buffer pix_clk_${tap}_lone [expr {$trunk_x + 20.0}] [expr {$y - 16.0}] $tap_net $lone_net sg13g2_buf_4
+    foreach iterm $ungated {
+      $iterm disconnect
+      $iterm connect $lone_net
+    }
+    set ungated {}
+  }
+  if {[llength $wide]} {
+    set wide_net [odb::dbNet_create $block pix_clk_${tap}_wide_net]
+    $wide_net setSigType CLOCK
+    place_buffer pix_clk_${tap}_wide [expr {$trunk_x - $buffer_width - 2.0}] $y $trunk_net $wide_net
+    lappend branches $wide [delay_chain pix_clk_${tap}_wide_held $::env(CTS_WIDE_GATE_STAGES) \
+      [expr {$trunk_x - 60.0}] $y $wide_net]
+  }
+  if {[llength $gates]} {
+    lappend branches $gates [delay_chain pix_clk_${tap}_gate $::env(CTS_GATE_STAGES) [expr {$trunk_x + 20.0}] \
+      [expr {$y + 16.0}] $tap_net]
+  }
+  if {[llength $srams]} {
+    lappend branches $srams [delay_chain pix_clk_${tap}_sram $::env(CTS_SRAM_STAGES) [expr {$trunk_x + 20.0}] \
+      [expr {$y + 8.0}] $tap_net]
+  }
+  if {[llength $ungated]} {
+    lappend branches $ungated [delay_chain pix_clk_${tap}_port $::env(CTS_PORT_STAGES) [expr {$trunk_x + 20.0}] \
+      [expr {$y - 8.0}] $tap_net]
+  }
+  foreach {members target} $branches {
+    if {[$target getName] ni $tap_nets} {
+      lappend tap_nets [$target getName]
+    }
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $target
+    }
   }
   utl::info FLW 970 "pix_clk tap $tap at y [format %.1f $y] um after $stage trunk stages, [llength $loads] loads"
 }

@@ -97,6 +97,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/hoverla_shp_flow.sdc
 estimate_parasitics -placement
 
+# clock offsets of the SRAMs, the status registers and the lone ungated registers (clock_offsets.tcl)
+source $::env(FLOW_SCRIPTS)/clock_offsets.tcl
+set ::offset_parasitics {estimate_parasitics -placement}
+foreach group [clock_offset_groups] {
+  set_clock_offset {*}$group
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

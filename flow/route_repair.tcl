@@ -72,6 +72,8 @@ proc ::cell_states {block} {
 }
 
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/clock_offsets.tcl
+set ::offset_parasitics {}
 
 # Each round extracts, repairs slew, capacitance, setup (to 0.1 ns) and hold (to 0.08 ns, since one extraction
 # serves both corners here and sign-off's fast corner takes 0.88 times the capacitance), and reroutes the nets of
@@ -83,6 +85,16 @@ for {set ::repair_round 1} {$::repair_round <= 2} {incr ::repair_round} {
   set before [cell_states $block]
 
   global_route -start_incremental
+  # The clock offset cells take their sizes again on extracted parasitics, ahead of the timing repair. In the first
+  # round a group still short of its target gets more cells, whose new nets have no parasitics until the second
+  # round extracts them and sizes the cells again. This comes after the start of the incremental global route,
+  # which otherwise never sees the new nets: in the first try of route 7 three of them stayed without a wire.
+  foreach group [clock_offset_groups] {
+    retune_clock_offset {*}$group
+    if {$::repair_round == 1} {
+      set_clock_offset {*}$group
+    }
+  }
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   buffer_slew_violators
   repair_timing -setup_margin 0.1 -hold_margin 0.08 -skip_buffer_removal -verbose
@@ -102,6 +114,20 @@ for {set ::repair_round 1} {$::repair_round <= 2} {incr ::repair_round} {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  # and the nets around a clock offset cell that was taken out again, and any other net left without a wire
+  foreach name $::offset_touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  set ::offset_touched_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
     }
   }
   dict for {name net} $touched {
@@ -129,3 +155,14 @@ for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
     -droute_end_iter 64 -verbose 1
 }
 utl::info FLW 991 "antenna repair ended after $round rounds"
+
+# the flow stops on any net left without a wire; name them first
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::warn FLW 992 "net [$net getName] has no wire"
+    incr unrouted
+  }
+}
+utl::info FLW 995 "$unrouted nets without a wire after the repair"
