@@ -16,7 +16,7 @@ proc is_gate {master} {
 }
 
 proc is_repeater {master} {
-  return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]
+  return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate[0-9a-z]*)_} $master]
 }
 
 # walk from a clock input pin back to the clock port, counting gates

@@ -48,7 +48,7 @@ set block [ord::get_db_block]
 
 # clock network from the ports, through repeaters and gates
 proc is_repeater {master} {
-  regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master
+  regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate[0-9a-z]*)_} $master
 }
 
 proc is_clock_gate {master} {

@@ -96,7 +96,7 @@ proc reached {net} {
   return $found
 }
 
-# the clock port behind a pin, through buffers, inverters and clock gates
+# the clock port behind a pin, through buffers, inverters, delay cells and clock gates
 proc clock_port {iterm} {
   for {set step 0} {$step < 64} {incr step} {
     set net [$iterm getNet]
@@ -119,7 +119,7 @@ proc clock_port {iterm} {
     }
     set inst [$driver getInst]
     set name [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|clkbuf|inv|clkinv)_} $name]} {
+    if {[regexp {^sg13g2_(buf|clkbuf|inv|clkinv|dlygate[0-9a-z]*)_} $name]} {
       set iterm [$inst findITerm A]
     } elseif {[string match sg13g2_*lgcp_* $name]} {
       set iterm [$inst findITerm CLK]
