@@ -27,6 +27,7 @@ cts_11      CTS       0       0       0.068     0.047     --       --    821,286
 route_4     route     0       0       0.075     0.004     0        0     825,536  2.426    RTL select split
 route_5     route     0       0       0.243     0.071     0        0     826,040  2.424    clean rebuild
 route_6     route     0       0       0.243     0.067     0        0     826,071  2.424    slew buffer
+route_7     route     0       0       0.257     0.080     0        0     825,806  2.407    clock offsets
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -70,3 +71,6 @@ whose route repair works on sign-off's slow extraction. ``route_6`` reran the
 route stage with a buffer for the slew violator that ``repair_design``
 leaves; synthesis, placement and the tree are those of ``route_5`` by
 content (record ``signoff_2``).
+``route_7`` reran the tree stage and every later stage with the clock offset
+cells for the SRAMs and the status registers (record ``route_7``); two tries
+before it stopped with unrouted nets and are described there.
