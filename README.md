@@ -12,34 +12,39 @@ AXI4-Lite on a divided `cfg_clk`. The block is 1,850 x 1,410 um with about
 ![routed layout](runs/routed.png)
 
 The design is **signed off**: the whole `signoff` run on the routed design
-of route 6 ends in SIGNOFF PASS, 29 checks passed, DRC and LVS among them,
-with nothing on the pending list (runs/signoff_2.rst). The project's own
-scripts pass on the same database. `make signoff` from a clean checkout ran
-end to end on commit `85b4ffd` (runs/route_5.rst).
+of route 7 ends in SIGNOFF PASS, 29 checks passed, DRC and LVS among them,
+with nothing on the pending list (runs/signoff_3.rst). The project's own
+scripts pass on the same database, and the plan's clock offsets are met.
+`make signoff` from a clean checkout last ran end to end on commit `85b4ffd`
+(runs/route_5.rst); route 7 reran the tree stage and every later stage of
+that build.
 
 ## Targets and results
 
-Figures come from the routed design of commit `9e81e2f` (route 6, the route
-stage of a clean rebuild run again with that commit's route repair): the whole
-`signoff` run and the project's own scripts on it (runs/signoff_2.rst), unless
-the row names another source.
+Figures come from the routed design of commit `7a6b215` (route 7: the tree
+stage and every later stage of route 6's build run again with the clock
+offset cells): the whole `signoff` run and the project's own scripts on it
+(runs/signoff_3.rst; the scan shift and gated flops scripts as fixed in
+`73de271`), unless the row names another source.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | output against the model | bit-exact on every test frame | 12 of 12 runs pass on RTL, on the synthesized and on the final netlist | met |
 | throughput | 1 pixel per clock | 1,000,000 pixels per million clocks | met |
 | latency | constant, in a register | 22 clocks + 2 lines on every pixel | met |
-| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | +0.658 ns (route 3: -1.666 ns on 189 endpoints) | met |
-| class-hysteresis loop, slow | closes in one cycle | +6.413 ns slack (runs/signoff_2.rst) | met |
-| gain-smoother loop, slow | closes in one cycle | +2.647 ns slack (runs/signoff_2.rst) | met |
-| SRAM read, slow | setup met | +0.917 ns slack (runs/signoff_2.rst) | met |
-| hold, slow and fast, both modes | >= 0 | +0.062 ns worst (fast), +0.270 ns at slow | met |
-| port register skew, slow | at most 0.5 ns from the clock's mean | 0.303 ns (pix_clk), 0.182 ns (cfg_clk) | met |
-| insertion delay, every clock pin | at most 2.7 ns | 2.468 ns slow, 1.108 ns fast | met |
-| idle standard-cell power | at most 15% of full load | 14.92% (6.006 of 40.269 mW, final netlist with parasitics) | met |
+| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | +0.772 ns (route 3: -1.666 ns on 189 endpoints) | met |
+| class-hysteresis loop, slow | closes in one cycle | +6.406 ns slack | met |
+| gain-smoother loop, slow | closes in one cycle | +2.493 ns slack | met |
+| SRAM read, slow | setup met | +0.792 ns slack | met |
+| hold, slow and fast, both modes | >= 0 | +0.061 ns worst (fast), +0.268 ns at slow | met |
+| port register skew, slow | at most 0.5 ns from the clock's mean | 0.307 ns (pix_clk), 0.172 ns (cfg_clk) | met |
+| clock balance at the registers that exchange data (plan) | within 0.1 ns, slow and fast | -0.019 ns (status to cfg_clk), -0.002 ns (settings to pix_clk) at slow; -0.011 and -0.013 ns at fast | met |
+| SRAM clock lead over its read registers, slow (plan) | 0.3 ns | 0.264 to 0.373 ns (checked at 0.3 +- 0.1) | met |
+| insertion delay, every clock pin | at most 2.7 ns | 2.451 ns slow, 1.102 ns fast | met |
+| idle standard-cell power | at most 15% of full load | 14.75% (5.928 of 40.188 mW, final netlist with parasitics) | met |
 | gated flops | at least 90% | 96.8% (5,299 of 5,476), at most one gate on a path | met |
-| static IR drop | 3% per rail | 0.221% (VSS), 0.122% (VDD) | met |
-| grid current density | DC limits | at most 16.55% of the limit (Metal1) | met |
+| static IR drop | 3% per rail | 0.224% (VSS), 0.112% (VDD) | met |
+| grid current density | DC limits | at most 13.89% of the limit (Metal1) | met |
 | utilization at placement | 53% | 52.7% | met |
 | DRC and LVS | clean, no waiver | DRC clean (862 rules; density not checked), LVS clean | met |
 | coverage | 90% lines and branches | 99.7% and 98.3% | met |
@@ -51,30 +56,28 @@ the row names another source.
 Closed: specification, reference model, full-size RTL at `COARSE_ROWS` = 5
 (chosen from the first synthesis, doc/plan.rst section Size), testbench,
 constraints for both modes, floorplan, power grid, scan, hand-built clock
-trunk with balanced branches, routing, GDS, hand-off views and the whole
-sign-off run. The RTL is frozen (doc/plan.rst section RTL freeze); one change
-after the freeze, the split window select, carries its reason there.
+trunk with balanced branches and the plan's clock offsets (doc/plan.rst
+section Clock tree), routing, GDS, hand-off views and the whole sign-off run.
+The RTL is frozen (doc/plan.rst section RTL freeze); one change after the
+freeze, the split window select, carries its reason there.
 `make signoff` was run from a clean checkout of `85b4ffd` (runs/route_5.rst).
-The figures above come from that build with its route stage and every later
-stage run again at `9e81e2f`, whose only flow change is the route repair.
+The figures above come from that build with its tree stage and every later
+stage run again at `7a6b215`.
 
 Weak points, written down here because no bar of `signoff` fails on them:
 
-- idle power is 14.92% of full load, inside the 15% limit by 0.08 points: the
-  extra clock stages of route 4 run in idle and took it up from 13.8%;
-- a stricter copy of the kit's antenna deck, run by hand on the final GDS,
-  flags the hold delay cell behind `s_axil_rready` at a cumulative ratio of
-  201.3 against 200, from the port's own route; input ports get no diode;
+- idle power is 14.75% of full load, inside the 15% limit by 0.25 points;
+- a stricter copy of the kit's antenna deck, run by hand on route 7's GDS,
+  flags one gate pair, the hold delay cell behind `s_axil_rready` (1484.3,
+  1395.4 um), at a cumulative ratio of 201.3 against 200, from the port's own
+  Metal3 route, as on route 6; input ports get no diode;
+- the clock offsets are set against the flow's extraction, and the SRAM
+  leads at sign-off (0.264 to 0.373 ns) use 0.07 ns of the 0.1 ns that the
+  insertion delay script allows around 0.3 ns;
 - density is not checked for the block (the chip's fill is expected to meet
   it), and the SRAM macro is a black box to DRC and LVS.
 
-Not met from the plan, and not a sign-off bar: the SRAM clocks are 0.44 to
-0.54 ns ahead of their read registers at slow, against the plan's 0.3 ns
-(more margin for the SRAM read, less for the write); the cfg_clk registers
-that send settings clock 0.09 ns after the pix_clk registers that take them
-(plan: within 0.1 ns), but the four pix_clk status registers clock 0.22 ns
-before the cfg_clk registers that read them. The runs table and records are
-in runs/.
+The runs table and records are in runs/.
 
 ## Tools
 
