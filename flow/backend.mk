@@ -11,10 +11,11 @@ export CTS_BUF_DISTANCE = 200
 # (one stage: 2.41 to 2.46 ns, none: 1.70 ns, at placement), so the gated branches are held back instead: two stages
 # before the gates and three before the gate of the active registers. The ungated registers on port paths have a
 # tree of their own, and one stage before it left them 0.40 to 0.49 ns ahead of the mean; three stages take about
-# 0.25 ns each there. A tap with fewer ungated registers than CTS_MIN_UNGATED hangs them on its gates' branch.
-# cfg_clk follows the active registers, which take its settings (plan: within 0.1 ns), and its few ungated
-# registers get four more stages, as they clocked 0.69 ns ahead of the cfg_clk mean. Three stages before the SRAMs
-# keep them ahead of their read registers, and post_cts.tcl adds the rest of the planned 0.3 ns lead.
+# 0.25 ns each there. A tap with fewer ungated registers than CTS_MIN_UNGATED drives them from one buf_4 outside
+# the tree. cfg_clk follows the active registers, which take its settings (plan: within 0.1 ns): nine stages left
+# them 0.088 ns apart once routed (route 6), eight gave +0.055 ns at placement and -0.002 ns at sign-off (route 7).
+# Its few ungated registers get four more stages, as they clocked 0.69 ns ahead of the cfg_clk mean. Two stages
+# before the SRAMs keep each ahead of its planned lead, and clock_offsets.tcl adds the rest.
 export CTS_GATE_STAGES = 2
 export CTS_WIDE_GATE_STAGES = 3
 export CTS_PORT_STAGES = 3
