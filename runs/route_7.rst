@@ -95,3 +95,25 @@ Flow report of the final database (flow extraction, nominal capacitance)::
     pix_clk  gate         105   0.882   1.620   1.658
     pix_clk  register    4459   1.827   2.182   2.407
     pix_clk  sram           4   1.659   1.754   1.790
+
+Clean rebuild
+-------------
+
+``make signoff FLOW_CORES=8 SIGNOFF_CORES=4`` ran on a fresh clone of commit
+``7a6b215`` with an empty build folder, beside the sign-off run of
+runs/signoff_3.rst and a CI run. During its detailed routing the clone was
+moved forward to ``73de271``, which changes only the clock tracing of the
+own scripts (no flow input), so its stages kept their hashes and its own
+scripts ran in their fixed form. It rebuilt synthesis to the hand-off views,
+ran the whole ``signoff`` and every own script, and exited 0 after 81
+minutes::
+
+    SIGNOFF PASS hoverla_shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed here: all 19 figures of runs/signoff.csv matched. Setup
++0.771981 ns, hold +0.061269 ns, 825,806 um2 and 41.25 mW are the same as in
+runs/signoff_3.rst, and so are the own scripts' figures (insertion delay
+2.451 ns, balances -0.019 and -0.002 ns, SRAM leads 0.316, 0.314, 0.373 and
+0.264 ns, idle power 14.75%, current density 13.89%, loops +6.406, +2.493
+and +0.792 ns). The GDS files differ in their bytes (the stream carries a
+date); their content was not compared beyond what ``signoff`` compares.

@@ -15,9 +15,11 @@ The design is **signed off**: the whole `signoff` run on the routed design
 of route 7 ends in SIGNOFF PASS, 29 checks passed, DRC and LVS among them,
 with nothing on the pending list (runs/signoff_3.rst). The project's own
 scripts pass on the same database, and the plan's clock offsets are met.
-`make signoff` from a clean checkout last ran end to end on commit `85b4ffd`
-(runs/route_5.rst); route 7 reran the tree stage and every later stage of
-that build.
+`make signoff` from a clean checkout of `7a6b215` (the flow of route 7; the
+checkout was moved to `73de271`, which changed only own scripts, before those
+scripts ran) rebuilt every result in 81 minutes and ended with SIGNOFF PASS,
+30 checks including the comparison with runs/signoff.csv, and every own
+script passing with the same figures (runs/route_7.rst).
 
 ## Targets and results
 
@@ -60,9 +62,9 @@ trunk with balanced branches and the plan's clock offsets (doc/plan.rst
 section Clock tree), routing, GDS, hand-off views and the whole sign-off run.
 The RTL is frozen (doc/plan.rst section RTL freeze); one change after the
 freeze, the split window select, carries its reason there.
-`make signoff` was run from a clean checkout of `85b4ffd` (runs/route_5.rst).
-The figures above come from that build with its tree stage and every later
-stage run again at `7a6b215`.
+`make signoff` was run from a clean checkout of the route 7 flow and gave
+the same figures as above (runs/route_7.rst, section Clean rebuild). Commits
+after `73de271` change documents and comments only.
 
 Weak points, written down here because no bar of `signoff` fails on them:
 
@@ -101,7 +103,7 @@ and each check against its bad inputs.
 `make signoff` builds the routed design and the hand-off views from a clean
 checkout and runs the whole `signoff` and every own measurement on them, and
 writes the loop report to build/checks/loops.rpt. From a clean checkout it
-took 95 minutes on 8 cores (runs/route_5.rst); `make signoff
+took 81 minutes with 8 flow threads and 4 sign-off jobs (runs/route_7.rst); `make signoff
 SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `route`, `final`, `handoff` (GDS, LEF, Liberty at slow and
 fast, netlist, SPEF and SDC in build/handoff/).
