@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_ppm"
 min = 1000000
+
+# outline fixed at RTL freeze: 1,850 x 1,410 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2608500
