@@ -36,6 +36,10 @@ set_load 0.010 $stream_outputs
 set_load 0.020 $register_outputs
 set_load 0.010 [get_ports {scan_out[*]}]
 
+# transitions
+# the limit also binds the clock paths, whose slew make signoff measures on its own
+set_max_transition 0.8 [current_design]
+
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set pixel_clock [at_mean_arrival pix_clk]

@@ -28,6 +28,9 @@ set_case_analysis 1 [get_ports test_mode]
 
 set_load 0.010 [all_outputs]
 
+# transitions
+set_max_transition 0.8 [current_design]
+
 # tester budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set pixel_clock [at_mean_arrival pix_clk]

@@ -12,7 +12,7 @@ set report [string trim [utl::redirectStringEnd]]
 # have no path either and are left out, and so are the scan outputs, whose gate on scan_en holds them at 0 in func
 # mode
 proc tied {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach port [$net getBTerms] {
       if {[$port getName] eq "scan_en"} {
         return 1

@@ -61,6 +61,28 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 981 "$gates diodes placed at gates driven by SRAM outputs"
+
+# input port diodes
+# The wire that the chip draws to an input pin charges the block's first gate as well, and the block cannot see it,
+# so every input port that reaches a gate gets an sg13g2_antennanp just inside the core at its pin.
+set core [$block getCoreArea]
+set ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK} || $net eq "NULL"
+      || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin] + 2000, min([$core xMax] - 4000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + 2000, min([$core yMax] - 6000, ([$box yMin] + [$box yMax]) / 2))}]
+  set cell [odb::dbInst_create $block $diode "port_diode_$ports"]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  incr ports
+}
+utl::info FLW 982 "$ports diodes placed at input ports"
 global_connect
 detailed_placement
 check_placement -verbose

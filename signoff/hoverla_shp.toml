@@ -21,6 +21,9 @@ sdc = ["constraints/hoverla_shp_func.sdc"]
 name = "shift"
 sdc = ["constraints/hoverla_shp_shift.sdc"]
 
+[timing]
+max_slew_ns = 0.8
+
 [power]
 workload = "test=sensor"
 
