@@ -12,7 +12,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 TYP_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: ci model-test bench function early gated-flops reset-x checks-selftest \
-	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest
+	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest views-check
 
 GATED_FLOPS = DATABASE=$(FLOW_PLACED) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl
 
@@ -60,7 +60,7 @@ timing-check: final
 	$(SIGNOFF) run $(CONFIG) --only timing -j $(SIGNOFF_CORES) --out build/signoff/timing_check
 
 signoff: final handoff
-	@rc=0; \
+	@rc=0; mkdir -p $(CHECKS); \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || rc=1; \
 	DATABASE=$(FINAL_ODB) SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
@@ -71,16 +71,36 @@ signoff: final handoff
 	DATABASE=$(FINAL_ODB) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl || rc=1; \
 	scripts/reset_x_check.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/reset_x_final || rc=1; \
 	tclsh scripts/check_floorplan.tcl $(FLOW_PLACED) flow/config.mk || rc=1; \
-	mkdir -p $(CHECKS); \
+	for mode in func shift; do \
+	  for spef in slow_1p08V_125C fast_1p32V_m40C; do \
+	    log=$(CHECKS)/clock_slew_$${mode}_$${spef%%_*}.log; \
+	    DATABASE=$(FINAL_ODB) MODE=$$mode CORNER=$${spef%%_*} SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
+	      openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl > $$log 2>&1 || rc=1; \
+	    grep "^worst\|^  \|^PASS\|^FAIL" $$log; grep -q "^PASS clock_slew" $$log || rc=1; \
+	  done; \
+	done; \
+	python3 scripts/check_views.py $(HANDOFF_DIR) $(FINAL_ODB) --signoff-parasitics $(SIGNOFF_OUT)/parasitics \
+	  > $(CHECKS)/check_views.txt 2>&1 || rc=1; \
+	grep "^FAIL\|^PASS" $(CHECKS)/check_views.txt; grep -q "^PASS check_views" $(CHECKS)/check_views.txt || rc=1; \
 	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  sta -no_init -no_splash -threads 2 -exit scripts/report_loops.tcl > $(CHECKS)/loops.rpt 2>&1 || rc=1; \
 	grep -A3 "^== \|slack" $(CHECKS)/loops.rpt | grep "^==\|slack" || rc=1; \
 	$(MAKE) --no-print-directory built-selftest || rc=1; \
 	exit $$rc
 
+# the hand-off views against the final database
+views-check: handoff
+	python3 scripts/check_views.py $(HANDOFF_DIR) $(FINAL_ODB)
+
 # the checks that judge a built clock tree must reject their bad inputs on the final database
-built-selftest: final
+built-selftest: final handoff
 	@$(foreach case,$(wildcard tests/cases/insertion_delay_built/*.sdc),$(call expect_failure,$(case),SDC=$(case) DATABASE=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl))
+	@$(foreach case,$(wildcard tests/cases/clock_slew/*.tcl),$(call expect_failure,$(case),EDIT=$(case) DATABASE=$(FINAL_ODB) \
+		SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl))
+	@$(foreach case,$(wildcard tests/cases/check_views/*),$(call expect_failure,$(case),python3 scripts/check_views.py \
+		$(HANDOFF_DIR) $(FINAL_ODB) --signoff-parasitics $(SIGNOFF_OUT)/parasitics --case $(case)))
+	@$(call expect_failure,tests/cases/idle_power/dropped_group.env,env $$(sed 1d tests/cases/idle_power/dropped_group.env) \
+		SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/idle_power_dropped)
 
 # each own check must reject its bad input
 

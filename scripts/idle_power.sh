@@ -111,11 +111,11 @@ for name in idle sustained; do
 done
 grep -h "^NOTE" "$out/idle.power.log"
 
-python3 - "$out" "$limit" << 'EOF'
+python3 - "$out" "$limit" "$netlist" << 'EOF'
 import re
 import sys
 
-out, limit = sys.argv[1], float(sys.argv[2])
+out, limit, netlist = sys.argv[1], float(sys.argv[2]), sys.argv[3]
 found = {}
 for name in ("idle", "sustained"):
     for key, value in re.findall(r"^POWER (\S+) (\S+)$", open(f"{out}/{name}.power.log").read(), re.M):
@@ -132,6 +132,57 @@ print(f"FIGURE idle_power_mw {idle:.3f}")
 print(f"FIGURE full_power_mw {full:.3f}")
 print(f"FIGURE idle_ratio_pct {ratio:.2f}")
 print(f"FIGURE power_annotated_pct {annotated:.1f}")
+
+# standard cells by group, in uW
+windows = ("idle", "sustained")
+groups = {}
+labels = {}
+for name in windows:
+    text = open(f"{out}/{name}.power.log").read()
+    for key, cells, dynamic, leakage, label in re.findall(r"^GROUP (\S+) (\d+) (\S+) (\S+) (.+)$", text, re.M):
+        groups[name, key] = (int(cells), float(dynamic) * 1e6, float(leakage) * 1e6)
+        labels[key] = label
+
+def row(label, cells, idle_power, full_power):
+    text = f"{label:34} {cells:>6}"
+    for name, (dynamic, leakage) in (("idle", idle_power), ("sustained", full_power)):
+        share = 100 * (dynamic + leakage) / (found[name, "standard_cell_w"] * 1e6)
+        text += f" {dynamic:9.1f} {leakage:8.2f} {dynamic + leakage:9.1f} {share:6.1f}%"
+    idle_total, full_total = sum(idle_power), sum(full_power)
+    return text + (f" {100 * idle_total / full_total:8.1f}%" if full_total > 0 else f" {'-':>9}")
+
+rows = [f"Standard-cell power of {netlist} at the typical corner (uW)", "",
+        f"{'':41}{'idle':^37}{'sustained':^37}{'idle of':>10}",
+        f"{'Group':34} {'Cells':>6}" + f" {'Dynamic':>9} {'Leakage':>8} {'Total':>9} {'Share':>7}" * 2 + " sustained"]
+added = {name: [0.0, 0.0] for name in windows}
+for key, label in labels.items():
+    cells = groups.get(("idle", key), (0,))[0]
+    power = {name: groups.get((name, key), (0, 0.0, 0.0))[1:] for name in windows}
+    rows.append(row(label, cells, power["idle"], power["sustained"]))
+    for name in windows:
+        added[name] = [total + part for total, part in zip(added[name], power[name])]
+rows.append(row("sum of groups", "", added["idle"], added["sustained"]))
+rows.append(row("leakage of all groups", "", (0.0, added["idle"][1]), (0.0, added["sustained"][1])))
+rows += ["", f"The groups add up to {sum(added['idle']):.1f} uW idle and {sum(added['sustained']):.1f} uW sustained, "
+         f"against standard-cell totals of {idle * 1e3:.1f} and {full * 1e3:.1f} uW."]
+report = "\n".join(rows) + "\n"
+open(f"{out}/breakdown.txt", "w").write(report)
+print(report, end="")
+
+idle_totals = {key: sum(groups.get(("idle", key), (0, 0.0, 0.0))[1:]) for key in labels}
+for key in sorted(idle_totals, key=idle_totals.get, reverse=True)[:2]:
+    print(f"FIGURE idle_{key}_mw {idle_totals[key] / 1e3:.3f}")
+
+# The groups must add up to the standard-cell total, or a cell has been missed or counted twice.
+for name in windows:
+    standard = found[name, "standard_cell_w"] * 1e6
+    if not any(window == name for window, _ in groups):
+        print(f"FAIL idle_power: no breakdown for the {name} window, see {out}/{name}.power.log")
+        sys.exit(1)
+    if abs(sum(added[name]) - standard) > 1e-3 * standard:
+        print(f"FAIL idle_power: the groups of the {name} window add up to {sum(added[name]):.1f} uW, "
+              f"not the standard-cell total of {standard:.1f} uW")
+        sys.exit(1)
 if annotated < 95:
     print(f"FAIL idle_power: only {annotated:.1f}% of pins have activity from the bench")
     sys.exit(1)
