@@ -5,8 +5,8 @@ Hoverla-SHP sharpens the luma plane of the camera ISP. It takes one 10-bit
 pixel per clock from the demosaic stage, splits the neighbourhood of each pixel
 into fine, mid and coarse bands, scales each band by a gain that depends on the
 local class of the image, and passes the result to noise reduction. It is
-hardened as one flat macro, ``hoverla_shp``, in IHP SG13G2 at 125 MHz, with six
-single-port 512x64 SRAMs as line buffers.
+hardened as one flat macro, ``hoverla_shp``, in IHP SG13G2 at 125 MHz, with four
+single-port 512x64 SRAMs as line buffers (section Size).
 
 What is seen at the ports and registers is given in the Hoverla-SHP interface
 specification. This document defines the arithmetic, the pipeline, the clocks
@@ -377,10 +377,11 @@ Clock tree
 ----------
 
 ``pix_clk`` runs from its pin down the middle channel on a trunk of
-``sg13g2_buf_16`` stages at most 320 um apart, with one tap for the logic
-above the array and one for each SRAM row channel. At each tap the loads split
-into branches, each behind its own chain of ``buf_16`` stages, and the tree
-builder works only below the branch nets and the gates' outputs:
+``sg13g2_buf_16`` stages 320 um apart, or up to 400 um before a tap, with one
+tap for the logic above the array and one for each SRAM row channel. At each
+tap the loads split into branches, each behind its own chain of ``buf_16``
+stages, and the tree builder works only below the branch nets and the gates'
+outputs:
 
 =============================== ================================================
 branch                          stages from the tap (flow/backend.mk)
@@ -417,6 +418,31 @@ scripts/insertion_delay.tcl judges both plan offsets on the final database
 with sign-off's parasitics, beside the insertion delay: it fails when the two
 means differ by more than 0.1 ns, or when an SRAM's lead is outside 0.3 ns
 +- 0.1 ns at the slow corner.
+
+Data transition
+---------------
+
+Every net of both modes is held to a transition of at most 0.8 ns
+(``set_max_transition`` in the SDC of each mode), which is 10% of the
+``pix_clk`` period. The kit's delay tables are indexed at 0.019, 0.097, 0.174,
+0.329, 0.641, 1.263 and 2.507 ns of input transition, and its setup and hold
+tables at 0.019, 0.516, 1.263 and 2.507 ns. At 0.8 ns every lookup
+interpolates between two points below 1.263 ns, well inside the characterized
+range, where the sparse top of the tables and the library's own ceiling of
+2.507 ns would otherwise set the limit. A transition of that length is also
+where a net's delay becomes sensitive to coupling and where the short-circuit
+current of its loads grows.
+
+The idle power budget does not bind the limit. In idle the data nets hardly
+switch, so their transitions add almost nothing there, and the buffers that
+the limit adds cost leakage in both workloads alike (the breakdown under Idle
+power). The clock paths stay far below the limit, since sign-off holds the
+clock pins to 150 ps at the typical corner.
+
+The flow repairs to the limit with a margin of 15% from placement on and 10%
+in the route repair. ``make signoff`` measures the clock paths on their own
+(scripts/clock_slew.tcl): the slew at every pin of both trees, buffers, gates
+and clock pins, at both corners in both modes, against the SDC's limit.
 
 RTL freeze
 ----------

@@ -58,7 +58,7 @@ set sram_tops [lsort -real -decreasing -unique $sram_tops]
 set array_top [lindex $sram_tops 0]
 
 # pix_clk trunk
-# buf_16 stages run from the pin down the middle SRAM channel, at most 320 um apart, because the estimated clock wire
+# buf_16 stages run from the pin down the middle SRAM channel, 320 um apart, because the estimated clock wire
 # (2.5 ohm and 0.145 fF per um) gives a buf_16 stage about 0.12 ns there. One tap serves the logic above the array and
 # one tap serves each SRAM row channel, and the tree builder works only below the taps.
 lassign [port_location pix_clk] trunk_x pin_y
@@ -110,7 +110,9 @@ set y [expr {$pin_y - 12.0}]
 set stage 1
 set tap_nets {}
 foreach {tap tap_y} $taps {
-  while {$y - $tap_y > $segment} {
+  # A tap up to a quarter segment past a stage takes no stage of its own. In route 8 the logic tap fell 1 um past
+  # the second stage and got one 4 um away, which put 0.1 ns on every pix_clk pin.
+  while {$y - $tap_y > 1.25 * $segment} {
     set y [expr {$y - $segment}]
     set next [odb::dbNet_create $block pix_clk_trunk_${stage}_net]
     $next setSigType CLOCK

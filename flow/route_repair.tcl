@@ -80,7 +80,8 @@ set ::offset_parasitics {}
 # every new, moved or resized cell. A second round checks the rerouted nets. A larger setup margin and the buffering
 # of every wire over 600 um made route 3 worse: the resizer judges each net that it has just changed without any
 # wire (EST-0027), and the rerouted nets came back longer than it assumed.
-for {set ::repair_round 1} {$::repair_round <= 2} {incr ::repair_round} {
+proc ::repair_round {} {
+  set block [ord::get_db_block]
   extract_signoff_slow 5_4_repair_$::repair_round
   set before [cell_states $block]
 
@@ -89,10 +90,12 @@ for {set ::repair_round 1} {$::repair_round <= 2} {incr ::repair_round} {
   # round a group still short of its target gets more cells, whose new nets have no parasitics until the second
   # round extracts them and sizes the cells again. This comes after the start of the incremental global route,
   # which otherwise never sees the new nets: in the first try of route 7 three of them stayed without a wire.
-  foreach group [clock_offset_groups] {
-    retune_clock_offset {*}$group
-    if {$::repair_round == 1} {
-      set_clock_offset {*}$group
+  if {$::repair_round <= 2} {
+    foreach group [clock_offset_groups] {
+      retune_clock_offset {*}$group
+      if {$::repair_round == 1} {
+        set_clock_offset {*}$group
+      }
     }
   }
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
@@ -140,21 +143,39 @@ for {set ::repair_round 1} {$::repair_round <= 2} {incr ::repair_round} {
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
   if {[dict size $touched] == 0} {
-    break
+    return 0
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter 64 -verbose 1
+  return [dict size $touched]
+}
+
+for {set ::repair_round 1} {$::repair_round <= 2} {incr ::repair_round} {
+  if {[repair_round] == 0} {
+    break
+  }
 }
 
 # antenna rounds
 # one round can leave a net over the limit when its diode lands on a new jumper, so the repair runs until the check
 # is clean or four rounds have gone by
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter 64 -verbose 1
+proc ::antenna_rounds {} {
+  for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+      -droute_end_iter 64 -verbose 1
+  }
+  utl::info FLW 991 "antenna repair ended after $round rounds"
 }
-utl::info FLW 991 "antenna repair ended after $round rounds"
+antenna_rounds
+
+# repair after the diodes
+# The diodes load their nets after the timing repair: in route 8 nine pins ended at up to 0.83 ns against the 0.8 ns
+# transition limit, so one more round repairs on a new extraction, and its rerouted nets get their own antenna rounds.
+set ::repair_round 3
+if {[repair_round] > 0} {
+  antenna_rounds
+}
 
 # the flow stops on any net left without a wire; name them first
 set unrouted 0
