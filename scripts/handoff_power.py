@@ -4,9 +4,9 @@ import re
 import sys
 
 GROUPS = {
-    "Clock": "clock network",
-    "Sequential": "registers",
-    "Combinational": "combinational logic",
+    "clock": "clock network",
+    "sequential": "registers",
+    "combinational": "combinational logic",
 }
 WINDOWS = {"sustained": "sustained (test=sensor)", "idle": "idle (test=idle)"}
 
@@ -20,10 +20,10 @@ def read_groups(path):
         fail(f"{path} is missing")
     text = path.read_text()
     groups = {}
-    for name in list(GROUPS) + ["Macro", "Pad", "Total"]:
-        match = re.search(rf"^{name}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
+    for name in ("sequential", "combinational", "clock", "macro", "pad", "total"):
+        match = re.search(rf"^POWER group_{name} (\S+) (\S+) (\S+) (\S+)$", text, re.M)
         if not match:
-            fail(f"no {name} row in the power report of {path}")
+            fail(f"no {name} group in {path}")
         groups[name] = [float(value) * 1e3 for value in match.groups()]
     notes = re.findall(r"^NOTE (.*)$", text, re.M)
     return groups, notes
@@ -53,9 +53,9 @@ def main():
             cells = [total + value for total, value in zip(cells, values)]
             lines.append(f"  {label:28}" + "".join(f"{value:11.4f}" for value in values))
         lines.append(f"  {'standard cells':28}" + "".join(f"{value:11.4f}" for value in cells))
-        lines.append(f"  {'SRAM macros (4)':28}" + "".join(f"{value:11.4f}" for value in groups["Macro"]))
-        total = groups["Total"][3]
-        if abs(cells[3] + groups["Macro"][3] + groups["Pad"][3] - total) > 1e-3 * max(total, 1e-9):
+        lines.append(f"  {'SRAM macros (4)':28}" + "".join(f"{value:11.4f}" for value in groups["macro"]))
+        total = groups["total"][3]
+        if abs(cells[3] + groups["macro"][3] + groups["pad"][3] - total) > 1e-4 * max(total, 1e-9):
             fail(f"the groups of the {window} window do not add up to its total")
         lines.extend(f"  note: {note}" for note in notes)
         lines.append("")

@@ -44,6 +44,9 @@ set standard [expr {$total - $macro - $pad}]
 puts "POWER standard_cell_w $standard"
 puts "POWER macro_w $macro"
 puts "POWER annotated_pct [expr {100.0 * $annotated / ($annotated + $missing)}]"
+foreach {index name} {4 sequential 8 combinational 12 clock 16 macro 20 pad 0 total} {
+  puts "POWER group_$name [lrange $groups $index [expr {$index + 3}]]"
+}
 
 # clock network
 # Trunk stages and taps are picked out by name, because the wide gate's buffer beside each tap hangs on the same
