@@ -75,6 +75,90 @@ set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/clock_offsets.tcl
 set ::offset_parasitics {}
 
+# A leaf clock net whose far pins see a slow edge gets a copy of its buffer on the same input net, at the centre of
+# the pins on the far side of the widest gap along the net's longer side. The pins keep their depth in the tree, so
+# the insertion delay stays. In route 9 one leaf net of the window select spread over 216 x 242 um, and its far pin
+# saw 152 ps at typical against sign-off's 150 ps.
+proc ::split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] || [llength $loads] < 2} {
+      utl::warn FLW 996 "clock net $name has slow pins but no buffer to copy"
+      continue
+    }
+    set points {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend points [list $load_x $load_y $iterm]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set gap [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 2}]
+    set second [lmap point [lrange $points $cut end] {lindex $point 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach group [list $first $second] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$far eq "" || $distance > [lindex $far 0]} {
+        set far [list $distance $x $y $group]
+      }
+    }
+    lassign $far distance x y group
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_slew_$count]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block clknet_slew_${count}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lappend ::offset_touched_nets $name
+    utl::info FLW 997 "clock net $name: [llength $group] of [llength $loads] pins moved to a copy of [$driver getName]"
+    incr count
+  }
+  return $count
+}
+
 # Each round extracts, repairs slew, capacitance, setup (to 0.1 ns) and hold (to 0.08 ns, since one extraction
 # serves both corners here and sign-off's fast corner takes 0.88 times the capacitance), and reroutes the nets of
 # every new, moved or resized cell. A second round checks the rerouted nets. A larger setup margin and the buffering
@@ -97,6 +181,9 @@ proc ::repair_round {} {
         set_clock_offset {*}$group
       }
     }
+  }
+  if {$::repair_round == 3} {
+    split_slow_clock_nets 0.165
   }
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   buffer_slew_violators
