@@ -1,12 +1,44 @@
 Hoverla-SHP integration notes
 =============================
 
-``hoverla_shp`` is delivered as one hard macro of 1,850 x 1,410 um with its
-GDS, LEF abstract, Liberty models at the slow and fast corners, gate-level
-netlist, SPEF and SDC. ``make handoff`` writes these views into
-build/handoff/. This note gives what the chip level must provide and what it
-can rely on. Port behaviour and the register map are in the Hoverla-SHP
-interface specification.
+``hoverla_shp`` is delivered as one hard macro of 1,850 x 1,410 um. This note
+gives what the chip level must provide and what it can rely on. Port
+behaviour and the register map are in the Hoverla-SHP interface
+specification. Figures are from the sign-off run named in section Figures.
+
+Views
+-----
+
+``make handoff`` writes the views from the final database into
+build/handoff/, each corner in an OpenROAD session of its own, and lists them
+with their checksums, the commit and the flow run in build/handoff/MANIFEST.
+
+========================= ============================================================
+file                      content and use
+========================= ============================================================
+``hoverla_shp.gds``       layout with the standard cells and SRAMs merged, for the
+                          chip's GDS, DRC and LVS
+``hoverla_shp.lef``       abstract: size, pins with their layers and antenna figures,
+                          obstructions on Metal1 to Metal5 and TopMetal1, for
+                          placement and routing
+``hoverla_shp_slow.lib``  timing model at the slow corner (1.08 V, 125 C), functional
+                          mode, for chip timing
+``hoverla_shp_fast.lib``  timing model at the fast corner (1.32 V, -40 C)
+``hoverla_shp.v``         gate-level netlist without physical-only cells, for flat
+                          timing, simulation and LVS
+``hoverla_shp_slow.spef`` parasitics of the netlist at the slow corner (capacitance
+``hoverla_shp_fast.spef`` x 1.12) and the fast corner (x 0.88), for flat timing
+``hoverla_shp_typ.spef``  parasitics as extracted, for power
+``hoverla_shp_func.sdc``  constraints of the functional mode and of scan shift, with
+``hoverla_shp_shift.sdc`` the port budgets resolved against the block's own clock
+                          pins, for timing the netlist with its SPEF
+``hoverla_shp_power.rpt`` power at typical for the sustained and the idle workload
+========================= ============================================================
+
+The SDC copies name the block's internal clock pins (``-reference_pin``), so
+they serve timing of the netlist, not of the Liberty model. The Liberty
+models start their arcs at the ports, with no source latency and no input
+drive, so the chip's own clock latency and drivers are added at the top.
 
 Clocks
 ------
@@ -22,9 +54,27 @@ clock        period    source
 The two clocks are timed as synchronous inside the block. The chip must keep
 their rising edges aligned at the pins within the skew that its own timing of
 the divider allows, and must create ``cfg_clk`` as a generated clock of
-``pix_clk`` so that the paths between them are timed. The block's insertion
-delay is at most 2.7 ns from either clock pin to every clock pin inside it,
-which the neighbours' port budgets assume.
+``pix_clk`` so that the paths between them are timed.
+
+Insertion delay from the clock pin to the register and SRAM clock pins, with
+sign-off parasitics, the 5% late derate and the assumed ``sg13g2_buf_2`` at
+the clock pin (limit 2.7 ns):
+
+=========== ======= ====== ======== ======== ========
+clock       corner  pins   min ns   mean ns  max ns
+=========== ======= ====== ======== ======== ========
+``pix_clk`` slow    4,463  1.719    2.224    2.657
+``cfg_clk`` slow    1,013  1.679    2.024    2.222
+``pix_clk`` fast    4,463  0.752    0.981    1.202
+``cfg_clk`` fast    1,013  0.749    0.894    0.993
+=========== ======= ====== ======== ======== ========
+
+The latest pins are the window select registers of the lowest line buffer
+(``u_front.u_window.entry_select[2:0]``). Each SRAM clocks about 0.3 ns before
+its own read registers, by design.
+
+Port timing
+-----------
 
 Port budgets count from the mean clock arrival at the block's registers:
 
@@ -36,8 +86,87 @@ ports                       input delay    output delay    load assumed
 resets, test ports          4.0 ns         4.0 ns          10 fF
 =========================== ============== =============== ===============
 
-Every input is assumed driven by ``sg13g2_buf_2``. Every output comes
-straight from a flip-flop. Minimum delays are 0.
+Every input is assumed driven by ``sg13g2_buf_2``. Every output is driven by
+a flip-flop through an output buffer, except the constant outputs, which come
+from tie cells, and the scan outputs, which pass an AND gate with
+``scan_en``. Minimum delays are 0. Every net
+inside the block, the port nets included, is held to a transition of 0.8 ns.
+
+Views against the design
+------------------------
+
+``make signoff`` compares the views with the final database
+(scripts/check_views.py, ``make views-check``).
+
+* Every LEF pin is in the GDS at the same rectangle, on the pin layer (Metal2
+  10/2, Metal3 30/2, TopMetal1 126/2) and on the drawing layer, with its text
+  label (datatype 25), and the GDS has no pin that the LEF lacks. The LEF's
+  size equals the GDS outline.
+* Each of the 168 ports has one LEF pin, on the edge, layer and position of
+  the pin plan (section Pins).
+* Every input pin that reaches a gate (89) carries the diode's diffusion area.
+* The SPEF files equal sign-off's extraction net by net: 51,955 nets,
+  403.426 pF at slow and 316.977 pF at fast.
+
+The Liberty models were compared with static timing of the routed design at
+the same corner, with the same SPEF and the same settings (no source latency,
+no input drivers, no on-chip variation, no uncertainty). All 450 arcs and 168
+pin capacitances of each model agree, the largest difference being 3.2 ps
+(slow) and 3.1 ps (fast) on a clock-to-output arc. The worst value of each
+group in the models:
+
+====================== ======================= =============== ===============
+ports                  figure                  slow ns         fast ns
+====================== ======================= =============== ===============
+``s_axis_*`` inputs    setup / hold            1.187 / 1.650   0.312 / 0.739
+``m_axis_*`` outputs   clock to output         2.669 (max)     1.057 (min)
+``s_axil_*`` inputs    setup / hold            0.503 / 1.231   0.146 / 0.597
+``s_axil_*`` outputs   clock to output         3.087 (max)     1.080 (min)
+resets                 setup / hold            -0.841 / 1.088  -0.411 / 0.519
+``pix_clk``            latency min / max       1.547 / 2.497   0.682 / 1.136
+``cfg_clk``            latency min / max       1.503 / 2.148   0.677 / 0.961
+====================== ======================= =============== ===============
+
+The models carry no on-chip variation and no clock uncertainty, so the chip
+adds its own. Against the block's own sign-off timing, with 5% derates and
+0.24 ns (setup) and 0.05 ns (hold) of uncertainty, the models are short by up
+to 0.45 ns of setup and 0.19 ns of hold at slow (0.33 and 0.11 ns at fast),
+and their minimum clock to output at fast is 0.05 ns later than sign-off's.
+
+Pins
+----
+
+Every signal pin is 0.3 um wide and 0.8 um deep at the die edge. Positions
+are pin centres from the south-west corner, along the edge:
+
+====== ====== ================================================ ========= ========= =======
+edge   layer  ports                                            first um  last um   pitch
+====== ====== ================================================ ========= ========= =======
+west   Metal3 ``s_axis_tdata[15:0]``, ``s_axis_tvalid``,       942.06    1021.86   4.2
+              ``s_axis_tready``, ``s_axis_tuser``,
+              ``s_axis_tlast``
+east   Metal3 ``m_axis_tdata[15:0]``, ``m_axis_tvalid``,       942.06    1021.86   4.2
+              ``m_axis_tready``, ``m_axis_tuser``,
+              ``m_axis_tlast``
+north  Metal2 ``scan_en``, ``test_mode``, then ``scan_in[i]``  340.32    585.12    14.4
+              and ``scan_out[i]`` for each chain
+north  Metal2 ``pix_rst_n``, ``pix_clk``                       900.96    924.96    24.0
+north  Metal2 ``cfg_rst_n``, ``cfg_clk``, then every           1075.2    1588.8    4.8
+              ``s_axil_*`` port by channel (AW, W, B, AR, R)
+====== ====== ================================================ ========= ========= =======
+
+The supply pins are on TopMetal1 (section Power and layers). Nothing is on
+the south edge, where the SRAMs sit.
+
+Every input pin that reaches a gate has an ``sg13g2_antennanp`` diode on its
+net just inside the core, so the wire that the chip draws to the pin is
+discharged there and the block's gates need no protection from the chip. The
+LEF gives each pin's ``ANTENNAGATEAREA`` (the gates on its net inside the
+block) and ``ANTENNADIFFAREA`` (the diode of an input, the driver of an
+output), summed from the cell LEFs, for the chip's antenna check. The block's
+own wire to the pin is not in the figures (no ``ANTENNAPARTIALMETALAREA``).
+The unused inputs (``s_axis_tdata[15:10]``, ``s_axil_awaddr[1:0]``,
+``s_axil_araddr[1:0]``) reach no gate and have no diode.
 
 Resets
 ------
@@ -72,19 +201,84 @@ writing 1.
 Power and layers
 ----------------
 
-The supply pins are the block's TopMetal1 straps (4.0 um wide, every 50.4 um
-for each of VDD and VSS), which the chip grid joins from TopMetal2.
-Signals use Metal1 to Metal5, and the block draws nothing on TopMetal2, which
-belongs to the chip. The static drop limit of 3% per rail is the block's own
-share. The chip grid's drop to the block's pins adds to it, so the chip must
-budget its part within the total that the product allows.
+The supply pins are the block's TopMetal1 straps, 4.0 um wide and 50.4 um
+apart for each of ``VDD`` and ``VSS`` (108 and 111 pin shapes), which the
+chip grid joins from TopMetal2. Signals use Metal1 to Metal5, and the block
+draws nothing on TopMetal2, which belongs to the chip. The static drop limit
+of 3% per rail is the block's own share. With every pin shape fed as an
+ideal source, the block drops 0.129% (VSS) and 0.142% (VDD) at the sign-off
+workload's power. The chip grid's drop to the block's pins adds to it, so
+the chip must budget its part within the total that the product allows.
+
+Power at the typical corner (1.20 V, 25 C) with ``pix_clk`` at 125 MHz,
+from the testbench's sustained and idle runs on the final netlist with
+typical parasitics (build/handoff/hoverla_shp_power.rpt):
+
+======================== ============== ==========
+group                    sustained mW   idle mW
+======================== ============== ==========
+clock network            20.041         4.980
+registers                15.234         0.928
+combinational logic      5.528          0.033
+standard cells           40.803         5.941
+of which leakage         0.012          0.012
+SRAM macros (4)          1.410          0.002
+======================== ============== ==========
+
+Idle is 14.56% of full load for the standard cells (limit 15%). The SRAM row
+is the macros' own Liberty model (internal energy on the clock, input and
+output pins by operation, and 396 nW of leakage each), and the array's power
+beyond it is not known here. The Hoverla-SHP specification, section Idle power,
+splits the clock network further.
 
 Test
 ----
 
 ``test_mode`` and ``scan_en`` are high during scan shift, which runs at
-25 MHz on both clocks. Eight chains run from ``scan_in[i]`` to
-``scan_out[i]``: chains 0 to 5 are clocked by ``pix_clk`` and chains 6 and 7
-by ``cfg_clk``. The SRAMs are not in the chains, and their BIST ports are tied
-inactive. In functional operation ``scan_en`` and ``test_mode`` must be held
-low.
+25 MHz on both clocks. In functional operation both must be held low.
+
+======= =========== ======== ================ =================
+chain   clock       flops    input            output
+======= =========== ======== ================ =================
+0       ``pix_clk`` 743      ``scan_in[0]``   ``scan_out[0]``
+1       ``pix_clk`` 751      ``scan_in[1]``   ``scan_out[1]``
+2       ``pix_clk`` 736      ``scan_in[2]``   ``scan_out[2]``
+3       ``pix_clk`` 743      ``scan_in[3]``   ``scan_out[3]``
+4       ``pix_clk`` 744      ``scan_in[4]``   ``scan_out[4]``
+5       ``pix_clk`` 742      ``scan_in[5]``   ``scan_out[5]``
+6       ``cfg_clk`` 507      ``scan_in[6]``   ``scan_out[6]``
+7       ``cfg_clk`` 506      ``scan_in[7]``   ``scan_out[7]``
+======= =========== ======== ================ =================
+
+The chains hold all 5,472 flip-flops, each a scan flop with its data on
+``SCD`` and its enable on ``SCE``. A chain shifts on the rising edge of its
+clock, and its output changes after that edge. The longest chain needs 751
+shift cycles, so a pattern takes 752 ``pix_clk`` cycles at 25 MHz with the
+capture cycle. ``scan_out[i]`` is gated by ``scan_en`` and is 0 in
+functional operation. In ``test_mode`` every clock gate is opened by
+``scan_en``, and the reset synchronizer outputs follow the reset pins.
+
+The SRAMs are outside the chains, and their BIST ports are tied inactive
+inside the block, so the block has no test of its own for them. The chip
+can reach them only through the stream: the line buffers hold every pixel of
+a line and read it back one line later, so frames whose output is compared
+with the reference model's exercise the SRAM bits that hold pixels. How many
+of the cells such a test reaches was not measured, and the chip's test plan
+must cover the memories.
+
+Density and fill
+----------------
+
+The block's GDS contains filler cells in every free site of the rows, and no
+metal or active fill. The block was not checked for density. Density and
+fill on Metal1 to Metal5, Activ and GatPoly over the block's area are left
+to the chip, which must run them with the block's GDS in place.
+
+Figures
+-------
+
+The figures in this note come from route 10, the flow of commit ``9199b57``
+on 8 threads, with ``make signoff`` in the working tree: the whole
+``signoff`` run (SIGNOFF PASS), the own scripts and the hand-off views of the
+same final database (run record Route 10). They will be replaced by those of
+the release run.

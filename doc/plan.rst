@@ -298,14 +298,14 @@ script, the slow library) was run at every allowed height, and cells were
 counted with buffers aside, since the flow removes the mapper's buffers before
 placement and repair adds its own.
 
-============== ====== ============ =========== ======= ======= ===================
+=============== ====== ============ =========== ======= ======= ===================
 ``COARSE_ROWS`` SRAMs  logic cells  buffers     flops   gates   cell area incl.
-                                                               SRAMs (mm2)
-============== ====== ============ =========== ======= ======= ===================
-5              4      38,671       9,570       5,451   226     1.26
-7              6      40,413       43,069      5,649   231     1.89
-9              8      42,067       44,870      5,848   236     2.23
-============== ====== ============ =========== ======= ======= ===================
+                                                                SRAMs (mm2)
+=============== ====== ============ =========== ======= ======= ===================
+5               4      38,671       9,570       5,451   226     1.26
+7               6      40,413       43,069      5,649   231     1.89
+9               8      42,067       44,870      5,848   236     2.23
+=============== ====== ============ =========== ======= ======= ===================
 
 The planning figure was about 32,000 cells, and 5 rows comes nearest to it,
 so ``COARSE_ROWS`` is 5. The design therefore has four SRAMs, the coarse
@@ -418,6 +418,46 @@ scripts/insertion_delay.tcl judges both plan offsets on the final database
 with sign-off's parasitics, beside the insertion delay: it fails when the two
 means differ by more than 0.1 ns, or when an SRAM's lead is outside 0.3 ns
 +- 0.1 ns at the slow corner.
+
+Idle power
+----------
+
+With the stream idle, every bank gate is closed and what runs is the clock
+network above the gates, the ungated registers and the ``cfg_clk`` tree. The
+idle run of the testbench on the final netlist with typical parasitics
+(``make signoff``, scripts/idle_power.sh) splits the standard-cell power as
+follows (route 10, typical corner, uW):
+
+================================== ======= ========= ========== ==========
+group                              cells   idle      sustained  idle share
+================================== ======= ========= ========== ==========
+``pix_clk`` trunk and taps         8       210.8     210.8      100%
+``pix_clk`` tree above the gates   144     3,590.9   3,590.9    100%
+``pix_clk`` clock gates            105     200.4     451.3      44%
+``pix_clk`` gated branches         1,515   1.8       14,810.6   0%
+``pix_clk`` registers behind gates 4,297   5.6       14,336.3   0%
+``pix_clk`` ungated registers      162     891.9     864.4      103%
+``cfg_clk`` tree, gates, branches  568     976.1     976.9      100%
+``cfg_clk`` registers              1,013   30.9      33.3       93%
+logic and data buffers             44,226  32.9      5,528.7    1%
+all standard cells                         5,941.4   40,803.2   14.6%
+of which leakage                           11.6      11.6
+================================== ======= ========= ========== ==========
+
+A cell's switching power is that of the net it drives, so the clock wires
+count with the buffers above them and each register's clock pin with the
+register. The idle share is 14.56% of full load against the limit of 15%.
+Route 7, without the transition limit, had 14.75%: the buffers that the limit
+added sit on data nets, which hardly switch in idle.
+
+The tree above the gates is all ``sg13g2_buf_16``, which the tree builder
+chose for every level at clusters of 8, and it runs at full rate in both
+workloads. It is the first place to recover idle power: a buffer list of
+``buf_4`` and ``buf_8`` for the tree builder, and delay cells in place of the
+held-back ``buf_16`` stages, which would then need the port register skew
+and the insertion delay checked again. A clock gate at the ``cfg_clk`` root,
+opened by pending bus writes, comes next, but needs an RTL change at the
+root.
 
 Data transition
 ---------------

@@ -28,6 +28,9 @@ route_4     route     0       0       0.075     0.004     0        0     825,536
 route_5     route     0       0       0.243     0.071     0        0     826,040  2.424    clean rebuild
 route_6     route     0       0       0.243     0.067     0        0     826,071  2.424    slew buffer
 route_7     route     0       0       0.257     0.080     0        0     825,806  2.407    clock offsets
+route_8     route     0       0       0.188     0.071     0        0     840,976  2.662    transition limit
+route_9     route     0       0       0.244     0.080     0        0     837,708  2.564    repair after diodes
+route_10    route     0       0       0.244     0.080     0        0     837,770  2.604    leaf clock split
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -74,3 +77,11 @@ content (record ``signoff_2``).
 ``route_7`` reran the tree stage and every later stage with the clock offset
 cells for the SRAMs and the status registers (record ``route_7``); two tries
 before it stopped with unrouted nets and are described there.
+``route_8`` rebuilt from synthesis with the 0.8 ns transition limit in the
+SDC and a diode at every input port (record ``route_8``). Sign-off failed on
+nine pins that the antenna diodes had loaded after the last repair, and the
+own scripts on a trunk stage that had gone astray. ``route_9`` reran the tree
+stage and every later stage with both fixed, and was built again as the
+release candidate from a clean checkout (record ``route_9``). It failed
+sign-off's clock-pin slew on one pin. ``route_10`` reran the route stage with
+that leaf clock net split (record ``route_10``).

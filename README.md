@@ -11,44 +11,47 @@ AXI4-Lite on a divided `cfg_clk`. The block is 1,850 x 1,410 um with about
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off**: the whole `signoff` run on the routed design
-of route 7 ends in SIGNOFF PASS, 29 checks passed, DRC and LVS among them,
-with nothing on the pending list (runs/signoff_3.rst). The project's own
-scripts pass on the same database, and the plan's clock offsets are met.
-`make signoff` from a clean checkout of `7a6b215` (the flow of route 7; the
-checkout was moved to `73de271`, which changed only own scripts, before those
-scripts ran) rebuilt every result in 81 minutes and ended with SIGNOFF PASS,
-30 checks including the comparison with runs/signoff.csv, and every own
-script passing with the same figures (runs/route_7.rst).
+The design is **signed off** on route 10: the whole `signoff` run on its
+routed database ends in SIGNOFF PASS, 29 checks passed, DRC and LVS among
+them, with nothing on the pending list, and every own script passes on the
+same database ([Route 10](runs/route_10.rst)). Route 10 was built and signed
+off in the working tree at commit `9199b57`; the clean-checkout release run
+(release 1.0) has not been made on it. The last clean-checkout run, the
+release candidate of route 9, failed one clock-pin slew by 2.5 ps, which
+route 10 fixes ([Route 9](runs/route_9.rst)).
 
 ## Targets and results
 
-Figures come from the routed design of commit `7a6b215` (route 7: the tree
-stage and every later stage of route 6's build run again with the clock
-offset cells): the whole `signoff` run and the project's own scripts on it
-(runs/signoff_3.rst; the scan shift and gated flops scripts as fixed in
-`73de271`), unless the row names another source.
+Figures come from route 10 (flow of commit `9199b57`, 8 threads): the whole
+`signoff` run and the project's own scripts on its final database, unless
+the row names another source.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | output against the model | bit-exact on every test frame | 12 of 12 runs pass on RTL, on the synthesized and on the final netlist | met |
 | throughput | 1 pixel per clock | 1,000,000 pixels per million clocks | met |
 | latency | constant, in a register | 22 clocks + 2 lines on every pixel | met |
-| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | +0.772 ns (route 3: -1.666 ns on 189 endpoints) | met |
-| class-hysteresis loop, slow | closes in one cycle | +6.406 ns slack | met |
-| gain-smoother loop, slow | closes in one cycle | +2.493 ns slack | met |
-| SRAM read, slow | setup met | +0.792 ns slack | met |
-| hold, slow and fast, both modes | >= 0 | +0.061 ns worst (fast), +0.268 ns at slow | met |
-| port register skew, slow | at most 0.5 ns from the clock's mean | 0.307 ns (pix_clk), 0.172 ns (cfg_clk) | met |
-| clock balance at the registers that exchange data (plan) | within 0.1 ns, slow and fast | -0.019 ns (status to cfg_clk), -0.002 ns (settings to pix_clk) at slow; -0.011 and -0.013 ns at fast | met |
-| SRAM clock lead over its read registers, slow (plan) | 0.3 ns | 0.264 to 0.373 ns (checked at 0.3 +- 0.1) | met |
-| insertion delay, every clock pin | at most 2.7 ns | 2.451 ns slow, 1.102 ns fast | met |
-| idle standard-cell power | at most 15% of full load | 14.75% (5.928 of 40.188 mW, final netlist with parasitics) | met |
+| outline | at most 2,608,500 um2 | 1,850 x 1,410 um = 2,608,500 um2 | met |
+| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | +0.699 ns (SRAM read path) | met |
+| class-hysteresis loop, slow | closes in one cycle | +6.358 ns slack | met |
+| gain-smoother loop, slow | closes in one cycle | +2.680 ns slack | met |
+| SRAM read, slow | setup met | +0.704 ns slack | met |
+| hold, slow and fast, both modes | >= 0 | +0.076 ns worst (fast), +0.251 ns at slow | met |
+| data transition, both modes (plan) | at most 0.8 ns | 0.773 ns worst (slow) | met |
+| clock-path transition, both modes, both corners | at most 0.8 ns | 0.166 ns slow, 0.108 ns fast (every tree pin) | met |
+| clock-pin slew, typical | at most 150 ps | 86 ps | met |
+| port register skew, slow | at most 0.5 ns from the clock's mean | 0.314 ns (pix_clk), 0.179 ns (cfg_clk) | met |
+| clock balance at the registers that exchange data (plan) | within 0.1 ns, slow and fast | 0.000 ns (status to cfg_clk), 0.013 ns (settings to pix_clk) at slow; 0.008 and -0.000 ns at fast | met |
+| SRAM clock lead over its read registers, slow (plan) | 0.3 ns | 0.226 to 0.365 ns (checked at 0.3 +- 0.1) | met |
+| insertion delay, every clock pin | at most 2.7 ns | 2.657 ns slow, 1.202 ns fast | met |
+| idle standard-cell power | at most 15% of full load | 14.56% (5.941 of 40.802 mW, final netlist with parasitics) | met |
 | gated flops | at least 90% | 96.8% (5,299 of 5,476), at most one gate on a path | met |
-| static IR drop | 3% per rail | 0.224% (VSS), 0.112% (VDD) | met |
-| grid current density | DC limits | at most 13.89% of the limit (Metal1) | met |
-| utilization at placement | 53% | 52.7% | met |
+| static IR drop | 3% per rail | 0.129% (VSS), 0.142% (VDD) | met |
+| grid current density | DC limits | at most 15.73% of the limit (Metal1) | met |
+| utilization at placement | 53% | 53.1% | met |
 | DRC and LVS | clean, no waiver | DRC clean (862 rules; density not checked), LVS clean | met |
+| input port antennas | protected | a diode at each of the 89 input pins that reach a gate; the stricter copy of the kit's antenna deck, run by hand, finds nothing on the GDS | met |
+| hand-off views | agree with the design | Liberty arcs within 3.2 ps of static timing, LEF equal to GDS and the pin plan, SPEF equal to sign-off's | met |
 | coverage | 90% lines and branches | 99.7% and 98.3% | met |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | met |
 | scan | eight chains, shift through all | 8 chains, 5,472 flops, pattern through every chain | met |
@@ -56,38 +59,49 @@ offset cells): the whole `signoff` run and the project's own scripts on it
 ## Status
 
 Closed: specification, reference model, full-size RTL at `COARSE_ROWS` = 5
-(chosen from the first synthesis, doc/plan.rst section Size), testbench,
-constraints for both modes, floorplan, power grid, scan, hand-built clock
-trunk with balanced branches and the plan's clock offsets (doc/plan.rst
-section Clock tree), routing, GDS, hand-off views and the whole sign-off run.
-The RTL is frozen (doc/plan.rst section RTL freeze); one change after the
-freeze, the split window select, carries its reason there.
-`make signoff` was run from a clean checkout of the route 7 flow and gave
-the same figures as above (runs/route_7.rst, section Clean rebuild). Commits
-after `73de271` change documents and comments only.
+(chosen from the first synthesis, Hoverla-SHP specification, section Size),
+testbench, constraints for both modes with a derived transition limit of
+0.8 ns (section Data transition), floorplan, power grid, scan, hand-built
+clock trunk with the plan's clock offsets (section Clock tree), routing, GDS,
+a diode at every input port that reaches a gate, the hand-off views with
+their agreement check, the integration notes, the idle power breakdown
+(section Idle power) and the whole sign-off run. The RTL is frozen (section
+RTL freeze).
+
+Open:
+
+- release 1.0: `make signoff` from a clean checkout of the route 10 flow, and
+  `signoff run signoff/hoverla_shp.toml --release`, have not been run. The
+  clean-checkout run of route 9 built the same flow through the tree stage
+  and differs from route 10 only by the leaf clock net split;
+- runs/signoff.csv holds route 10's figures, recorded in the working tree.
 
 Weak points, written down here because no bar of `signoff` fails on them:
 
-- idle power is 14.75% of full load, inside the 15% limit by 0.25 points;
-- a stricter copy of the kit's antenna deck, run by hand on route 7's GDS,
-  flags one gate pair, the hold delay cell behind `s_axil_rready` (1484.3,
-  1395.4 um), at a cumulative ratio of 201.3 against 200, from the port's own
-  Metal3 route, as on route 6; input ports get no diode;
+- the insertion delay is 2.657 ns at slow against 2.7 ns, at the window
+  select registers of the lowest line buffer, which the leaf net split made
+  0.04 ns later;
+- idle power is 14.56% of full load, inside the 15% limit by 0.44
+  points; the tree above the gates, all `buf_16`, is 60% of it;
 - the clock offsets are set against the flow's extraction, and the SRAM
-  leads at sign-off (0.264 to 0.373 ns) use 0.07 ns of the 0.1 ns that the
+  leads at sign-off (0.226 to 0.365 ns) use 0.074 ns of the 0.1 ns that the
   insertion delay script allows around 0.3 ns;
 - density is not checked for the block (the chip's fill is expected to meet
-  it), and the SRAM macro is a black box to DRC and LVS.
+  it), the SRAM macro is a black box to DRC and LVS, and the SRAMs have no
+  test of their own in the block (integration notes, section Test);
+- the locked limits give `cells` = 64000, twice the requirements' estimate
+  of about 32,000, and a scan-shift load of 10 fF against the plan's 20 fF.
+  Neither causes a failure, so no pending row was added.
 
-The runs table and records are in runs/.
+The runs table and records are in runs/ ([Runs](runs/index.rst)).
 
 ## Tools
 
 The sign-off is the `signoff` command of this machine (`signoff help`). It is
 required: only its SIGNOFF PASS signs the design off. The build also needs
-OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA (`sta`), Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and Python 3.11, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA (`sta`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11, and the IHP
+SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
@@ -101,12 +115,20 @@ on the placed database, the project's own measurements on the placed design,
 and each check against its bad inputs.
 
 `make signoff` builds the routed design and the hand-off views from a clean
-checkout and runs the whole `signoff` and every own measurement on them, and
-writes the loop report to build/checks/loops.rpt. From a clean checkout it
-took 81 minutes with 8 flow threads and 4 sign-off jobs (runs/route_7.rst); `make signoff
-SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. Other targets: `make synth`, `floorplan`,
-`place`, `cts`, `route`, `final`, `handoff` (GDS, LEF, Liberty at slow and
-fast, netlist, SPEF and SDC in build/handoff/).
+checkout, runs the whole `signoff` and every own measurement on them (clock
+insertion and balance, clock-path slew, idle power with its breakdown,
+current density, scan shift, gated flops, four-state reset, floorplan, loops
+and the agreement of the views with the design), and checks each of those
+scripts against its bad inputs on the final database. From a clean
+checkout, the flow of route 9 took 68 minutes to the final database on 8
+threads, and the hand-off views, sign-off and own scripts 52 minutes more
+with 8 sign-off jobs. `make signoff SIGNOFF_FLAGS=--record` also renews
+runs/signoff.csv. `make handoff` writes
+the views into build/handoff/ (GDS, LEF with antenna figures, Liberty at
+slow and fast, netlist, SPEF at slow, fast and typical, SDC of both modes,
+the power report and a manifest), and `make views-check` compares them with
+the design. Other targets: `make synth`, `floorplan`, `place`, `cts`,
+`route`, `final`.
 
 ## Layout of the repository
 
