@@ -72,8 +72,9 @@ Open:
 
 - release 1.0: `make signoff` from a clean checkout of the route 10 flow, and
   `signoff run signoff/hoverla_shp.toml --release`, have not been run. The
-  clean-checkout run of route 9 built the same flow through the tree stage
-  and differs from route 10 only by the leaf clock net split;
+  clean-checkout run of route 9 had the same inputs up to the route stage,
+  and route 10 differs from it only by the leaf clock net split of the route
+  repair;
 - runs/signoff.csv holds route 10's figures, recorded in the working tree.
 
 Weak points, written down here because no bar of `signoff` fails on them:
