@@ -270,15 +270,44 @@ Density and fill
 ----------------
 
 The block's GDS contains filler cells in every free site of the rows, and no
-metal or active fill. The block was not checked for density. Density and
-fill on Metal1 to Metal5, Activ and GatPoly over the block's area are left
-to the chip, which must run them with the block's GDS in place.
+metal or active fill. The sign-off configuration leaves ``signoff``'s
+density rules out, since they judge a filled layout. The kit's density
+deck (``density.drc`` of the kit's KLayout rule decks) was run by hand on the
+release 1.0 GDS, with the block's outline as the chip area; its global
+readings are below. The SRAM layouts are part of the GDS and count.
+
+=========== ========= ========== ========== ================================
+layer       density   kit min    kit max    rules the deck reports
+=========== ========= ========== ========== ================================
+Activ       33.45%    35%        55%        AFil.g
+GatPoly     23.77%    15%        none       none
+Metal1      26.89%    35%        60%        M1.j; M1Fil.h in 1 window
+Metal2      13.91%    35%        60%        M2.j; M2Fil.h in 12 windows
+Metal3      16.64%    35%        60%        M3.j; M3Fil.h in 12 windows
+Metal4      13.56%    35%        60%        M4.j; M4Fil.h in 12 windows
+Metal5      11.62%    35%        60%        M5.j; M5Fil.h in 12 windows
+TopMetal1   15.78%    25%        70%        TM1.c
+TopMetal2   0%        25%        70%        TM2.c
+=========== ========= ========== ========== ================================
+
+Every finding is a minimum: no layer and no 800 x 800 um window is over a
+maximum (AFil.g3 and the MnFil.k rules report nothing), so the block needs
+fill and no removal. The chip's fill must raise Activ, Metal1 to Metal5 and
+both top metals over the block's area to the kit's minima, with the block's
+GDS in place, and the chip's density run is the one that counts: the
+block's own reading takes its outline as the whole chip. TopMetal2 over the
+block is free for the chip's grid (section Power and layers).
 
 Figures
 -------
 
-The figures in this note come from route 10, the flow of commit ``9199b57``
-on 8 threads, with ``make signoff`` in the working tree: the whole
-``signoff`` run (SIGNOFF PASS), the own scripts and the hand-off views of the
-same final database (run record Route 10). They will be replaced by those of
-the release run.
+The figures in this note come from release 1.0: ``make signoff`` on a clean
+checkout of commit ``fc8648c`` with an empty build folder, flow on 8 threads.
+That run's whole ``signoff`` (SIGNOFF PASS), its own scripts and its
+hand-off views give them; ``signoff run --release`` on the same build also
+ended in SIGNOFF PASS (run record Release 1.0). The density table and the
+stricter antenna reading were run by hand on the same GDS.
+The insertion delay table (section Clocks) was measured on route 10's
+database, whose netlist, DEF and sign-off parasitics are those of the
+release apart from the date lines; its maxima equal the release run's
+insertion delay script.

@@ -426,7 +426,7 @@ With the stream idle, every bank gate is closed and what runs is the clock
 network above the gates, the ungated registers and the ``cfg_clk`` tree. The
 idle run of the testbench on the final netlist with typical parasitics
 (``make signoff``, scripts/idle_power.sh) splits the standard-cell power as
-follows (route 10, typical corner, uW):
+follows (release 1.0, typical corner, uW):
 
 ================================== ======= ========= ========== ==========
 group                              cells   idle      sustained  idle share

@@ -31,6 +31,7 @@ route_7     route     0       0       0.257     0.080     0        0     825,806
 route_8     route     0       0       0.188     0.071     0        0     840,976  2.662    transition limit
 route_9     route     0       0       0.244     0.080     0        0     837,708  2.564    repair after diodes
 route_10    route     0       0       0.244     0.080     0        0     837,770  2.604    leaf clock split
+release_1   route     0       0       0.244     0.080     0        0     837,770  2.604    release 1.0
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -85,3 +86,7 @@ stage and every later stage with both fixed, and was built again as the
 release candidate from a clean checkout (record ``route_9``). It failed
 sign-off's clock-pin slew on one pin. ``route_10`` reran the route stage with
 that leaf clock net split (record ``route_10``).
+``release_1`` is release 1.0: ``make signoff`` from a clean checkout of
+commit ``fc8648c`` with an empty build folder, and ``signoff run --release``
+on the same build (record ``release_1``). Its final netlist and DEF are
+those of ``route_10``.

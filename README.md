@@ -11,20 +11,21 @@ AXI4-Lite on a divided `cfg_clk`. The block is 1,850 x 1,410 um with about
 
 ![routed layout](runs/routed.png)
 
-The design is **signed off** on route 10: the whole `signoff` run on its
-routed database ends in SIGNOFF PASS, 29 checks passed, DRC and LVS among
-them, with nothing on the pending list, and every own script passes on the
-same database ([Route 10](runs/route_10.rst)). Route 10 was built and signed
-off in the working tree at commit `9199b57`; the clean-checkout release run
-(release 1.0) has not been made on it. The last clean-checkout run, the
-release candidate of route 9, failed one clock-pin slew by 2.5 ps, which
-route 10 fixes ([Route 9](runs/route_9.rst)).
+**Release 1.0 is commit `fc8648c`.** From a clean checkout of that commit
+with an empty build folder, `make signoff` built the design from RTL to GDS
+and the hand-off views, ran the whole `signoff` and every own script on them,
+and ended with SIGNOFF PASS (30 checks passed, DRC and LVS among them) and
+every own script passing; `signoff run --release` on the same build also
+ended in SIGNOFF PASS. Nothing is on the pending list. The record is
+[Release 1.0](runs/release_1.rst); the picture above is that run's final
+layout. Commits after `fc8648c` change records and documents only.
 
 ## Targets and results
 
-Figures come from route 10 (flow of commit `9199b57`, 8 threads): the whole
-`signoff` run and the project's own scripts on its final database, unless
-the row names another source.
+Figures come from the release 1.0 run (`make signoff` on a clean checkout of
+commit `fc8648c`, flow on 8 threads): the whole `signoff` run and the
+project's own scripts on its final database, unless the row names another
+source. Its final netlist and DEF are byte for byte those of route 10.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -49,8 +50,8 @@ the row names another source.
 | static IR drop | 3% per rail | 0.129% (VSS), 0.142% (VDD) | met |
 | grid current density | DC limits | at most 15.73% of the limit (Metal1) | met |
 | utilization at placement | 53% | 53.1% | met |
-| DRC and LVS | clean, no waiver | DRC clean (862 rules; density not checked), LVS clean | met |
-| input port antennas | protected | a diode at each of the 89 input pins that reach a gate; the stricter copy of the kit's antenna deck, run by hand, finds nothing on the GDS | met |
+| DRC and LVS | clean, no waiver | DRC clean (862 rules of the kit's deck with its extra rules in `make signoff`'s run, 590 in the release run, which leaves the extra rules out), LVS clean; the SRAM is a black box to both | met |
+| input port antennas | protected | a diode at each of the 89 input pins that reach a gate; the stricter copy of the kit's antenna deck, run by hand on the release GDS, finds nothing | met |
 | hand-off views | agree with the design | Liberty arcs within 3.2 ps of static timing, LEF equal to GDS and the pin plan, SPEF equal to sign-off's | met |
 | coverage | 90% lines and branches | 99.7% and 98.3% | met |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | met |
@@ -65,17 +66,27 @@ testbench, constraints for both modes with a derived transition limit of
 clock trunk with the plan's clock offsets (section Clock tree), routing, GDS,
 a diode at every input port that reaches a gate, the hand-off views with
 their agreement check, the integration notes, the idle power breakdown
-(section Idle power) and the whole sign-off run. The RTL is frozen (section
-RTL freeze).
+(section Idle power), the whole sign-off run and release 1.0. The RTL is
+frozen (section RTL freeze).
 
-Open:
+Open: nothing on the pending list, and no target unmet. runs/signoff.csv
+holds route 10's figures; the release run's `record` check compared all 19
+and found them equal.
 
-- release 1.0: `make signoff` from a clean checkout of the route 10 flow, and
-  `signoff run signoff/hoverla_shp.toml --release`, have not been run. The
-  clean-checkout run of route 9 had the same inputs up to the route stage,
-  and route 10 differs from it only by the leaf clock net split of the route
-  repair;
-- runs/signoff.csv holds route 10's figures, recorded in the working tree.
+Not checked, or checked by hand only:
+
+- density: the sign-off configuration leaves `signoff`'s density rules
+  out, since the block carries no fill. The
+  kit's density deck, run by hand on the release GDS, finds no layer over a
+  maximum and Activ, Metal1 to Metal5 and both top metals under their
+  minima, which the chip's fill must raise (integration notes, section
+  Density and fill);
+- the SRAM macros' inside: they are black boxes to DRC and LVS (their pins,
+  spacing and shorts to their metal are checked), and the block has no test
+  of its own for them (integration notes, section Test);
+- the stricter antenna reading runs by hand, not in `make signoff`;
+- the SRAMs' power beyond their Liberty model (integration notes, section
+  Power and layers).
 
 Weak points, written down here because no bar of `signoff` fails on them:
 
@@ -87,9 +98,6 @@ Weak points, written down here because no bar of `signoff` fails on them:
 - the clock offsets are set against the flow's extraction, and the SRAM
   leads at sign-off (0.226 to 0.365 ns) use 0.074 ns of the 0.1 ns that the
   insertion delay script allows around 0.3 ns;
-- density is not checked for the block (the chip's fill is expected to meet
-  it), the SRAM macro is a black box to DRC and LVS, and the SRAMs have no
-  test of their own in the block (integration notes, section Test);
 - the locked limits give `cells` = 64000, twice the requirements' estimate
   of about 32,000, and a scan-shift load of 10 fF against the plan's 20 fF.
   Neither causes a failure, so no pending row was added.
@@ -120,11 +128,12 @@ checkout, runs the whole `signoff` and every own measurement on them (clock
 insertion and balance, clock-path slew, idle power with its breakdown,
 current density, scan shift, gated flops, four-state reset, floorplan, loops
 and the agreement of the views with the design), and checks each of those
-scripts against its bad inputs on the final database. From a clean
-checkout, the flow of route 9 took 68 minutes to the final database on 8
-threads, and the hand-off views, sign-off and own scripts 52 minutes more
-with 8 sign-off jobs. `make signoff SIGNOFF_FLAGS=--record` also renews
-runs/signoff.csv. `make handoff` writes
+scripts against its bad inputs on the final database. For release 1.0,
+from a clean checkout, it took 103 minutes on 8 threads: 57 to the final
+database and GDS, and 46 for the hand-off views, sign-off with 8 jobs and
+the own scripts. `make signoff SIGNOFF_FLAGS=--record` also renews
+runs/signoff.csv. `signoff run signoff/hoverla_shp.toml --release` judges
+the same build against the release bars. `make handoff` writes
 the views into build/handoff/ (GDS, LEF with antenna figures, Liberty at
 slow and fast, netlist, SPEF at slow, fast and typical, SDC of both modes,
 the power report and a manifest), and `make views-check` compares them with
