@@ -9,10 +9,14 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CHECKS := build/checks
 SIGNOFF_OUT := build/signoff/hoverla_shp
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# Release 1.1 targets for the final design (doc/plan.rst, section Idle power), tighter than the specification's
+# bars of 15% idle and 2.7 ns insertion delay, which the scripts keep as their defaults
+IDLE_TARGETS = LIMIT_PCT=11 LIMIT_MW=4.5 FULL_LIMIT_MW=40.80
+INSERTION_TARGETS = LIMIT_NS=2.66
 TYP_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: ci model-test bench function early gated-flops reset-x checks-selftest \
-	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest views-check
+	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest views-check stage-checks
 
 GATED_FLOPS = DATABASE=$(FLOW_PLACED) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl
 
@@ -62,10 +66,11 @@ timing-check: final
 signoff: final handoff
 	@rc=0; mkdir -p $(CHECKS); \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || rc=1; \
-	DATABASE=$(FINAL_ODB) SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	$(INSERTION_TARGETS) DATABASE=$(FINAL_ODB) SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl || rc=1; \
-	SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/idle_power_final || rc=1; \
+	$(IDLE_TARGETS) SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v \
+	  $(CHECKS)/idle_power_final || rc=1; \
 	python3 scripts/current_density.py --database $(FINAL_ODB) $(SIGNOFF_OUT)/ir/*.current.csv --out $(CHECKS)/current_density_final || rc=1; \
 	scripts/scan_shift.sh $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.rpt $(CHECKS)/scan_shift_final || rc=1; \
 	DATABASE=$(FINAL_ODB) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl || rc=1; \
@@ -99,8 +104,27 @@ built-selftest: final handoff
 		SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl))
 	@$(foreach case,$(wildcard tests/cases/check_views/*),$(call expect_failure,$(case),python3 scripts/check_views.py \
 		$(HANDOFF_DIR) $(FINAL_ODB) --signoff-parasitics $(SIGNOFF_OUT)/parasitics --case $(case)))
-	@$(call expect_failure,tests/cases/idle_power/dropped_group.env,env $$(sed 1d tests/cases/idle_power/dropped_group.env) \
-		SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/idle_power_dropped)
+	@$(foreach case,$(wildcard tests/cases/idle_power/*.env),$(call expect_failure,$(case),env $$(sed 1d $(case)) \
+		SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v \
+		$(CHECKS)/idle_power_$(basename $(notdir $(case)))))
+
+# idle power and insertion delay on the netlist and estimated wire parasitics that a stage writes (STAGE=4_cts or
+# STAGE=5_1_grt), against the release targets, to judge a clock tree before detailed routing. The estimates take the
+# platform's wire RC, which is the same at every corner, so the slow corner's file serves the typical power run.
+STAGE ?= 4_cts
+stage-checks:
+	@for file in $(FLOW_RESULTS)/$(STAGE).odb $(FLOW_REPORTS)/$(STAGE).v $(FLOW_REPORTS)/$(STAGE)_slow.spef \
+		$(FLOW_REPORTS)/$(STAGE)_fast.spef; do \
+	  test -s $$file || { echo "FAIL stage-checks: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS); rc=0; \
+	$(INSERTION_TARGETS) DATABASE=$(FLOW_RESULTS)/$(STAGE).odb SPEF_SLOW=$(FLOW_REPORTS)/$(STAGE)_slow.spef \
+	  SPEF_FAST=$(FLOW_REPORTS)/$(STAGE)_fast.spef openroad -exit -no_init -no_splash -threads 2 \
+	  scripts/insertion_delay.tcl > $(CHECKS)/insertion_$(STAGE).log 2>&1 || rc=1; \
+	grep "^FIGURE\|^FAIL\|^PASS" $(CHECKS)/insertion_$(STAGE).log; \
+	$(IDLE_TARGETS) SPEF=$(FLOW_REPORTS)/$(STAGE)_slow.spef scripts/idle_power.sh $(FLOW_REPORTS)/$(STAGE).v \
+	  $(CHECKS)/idle_power_$(STAGE) > $(CHECKS)/idle_power_$(STAGE).log 2>&1 || rc=1; \
+	cat $(CHECKS)/idle_power_$(STAGE).log; exit $$rc
 
 # each own check must reject its bad input
 

@@ -4,29 +4,33 @@
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
-# buf_16 stages, about 0.11 ns each at the slow corner, that bring the branches of the trunk to one arrival
-# (clock_trunk.tcl). In sign-off of route 3 the ungated pix_clk registers clocked 0.52 to 0.60 ns after the pix_clk
-# mean, past the port register limit of 0.5 ns, with three stages before them and none before the gates. Fewer
-# stages there could not close that, since the tree builder gives them a tree about as deep whatever the stages
-# (one stage: 2.41 to 2.46 ns, none: 1.70 ns, at placement), so the gated branches are held back instead: two stages
-# before the gates and three before the gate of the active registers. The ungated registers on port paths have a
-# tree of their own, and one stage before it left them 0.40 to 0.49 ns ahead of the mean; three stages take about
-# 0.25 ns each there. A tap with fewer ungated registers than CTS_MIN_UNGATED drives them from one buf_4 outside
-# the tree. cfg_clk follows the active registers, which take its settings (plan: within 0.1 ns): nine stages left
-# them 0.088 ns apart once routed (route 6), eight gave +0.055 ns at placement and -0.002 ns at sign-off (route 7).
-# Its few ungated registers get four more stages, as they clocked 0.69 ns ahead of the cfg_clk mean. Two stages
-# before the SRAMs keep each ahead of its planned lead, and clock_offsets.tcl adds the rest.
-export CTS_GATE_STAGES = 2
+# Above the gates, pix_clk and cfg_clk run at full rate in every workload, so the cells there are sized to their
+# loads: buf_4 for the trees to registers and for the stages, buf_8 for the trees to the clock gates, which set the
+# insertion delay of the gated registers. Release 1.0 had buf_16 everywhere, 62% of its idle power. The gated
+# branches keep buf_16, as in release 1.0, so that the insertion delay and balance below the gates stay as they were.
+export CTS_TREE_BUFFERS = sg13g2_buf_4
+export CTS_GATE_TREE_BUFFER = sg13g2_buf_8
+export CTS_STAGE_CELL = sg13g2_buf_4
+export CTS_GATED_BUFFER = sg13g2_buf_16
+# Stages bring the branches of each tap to one arrival (clock_trunk.tcl), about 0.13 ns each at the slow corner.
+# With buf_4 trees above the gates the gate trees grew slower, so the gates need one stage (two in release 1.0), the
+# ungated registers on port paths one (three), and the SRAMs one (two). A tap with fewer ungated registers than
+# CTS_MIN_UNGATED drives them from one buf_4 outside the tree.
+export CTS_GATE_STAGES = 1
 export CTS_WIDE_GATE_STAGES = 3
-export CTS_PORT_STAGES = 3
+export CTS_PORT_STAGES = 1
 export CTS_MIN_UNGATED = 8
 # the plan's SRAM clock lead over the read registers, and how close post_cts.tcl brings each clock offset to its
 # target at the slow corner
 export SRAM_CLOCK_LEAD = 0.3
 export CLOCK_OFFSET_TOLERANCE = 0.03
-export CTS_SRAM_STAGES = 2
-export CTS_CFG_STAGES = 8
-export CTS_CFG_UNGATED_STAGES = 4
+export CTS_SRAM_STAGES = 1
+# cfg_clk follows the active registers, which take its settings (plan: within 0.1 ns at both corners). With buf_8
+# trees to its gates, seven stages leave +0.024 ns at slow and +0.082 ns at fast at placement. Extraction has read
+# this balance about 0.06 ns lower than the placement estimate (route 7). The ungated cfg_clk registers take one more
+# stage and a buf_4 tree of their own, which leaves them 0.2 ns after the cfg_clk mean.
+export CTS_CFG_STAGES = 7
+export CTS_CFG_UNGATED_STAGES = 1
 export CTS_WIDE_GATE_FANOUT = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -19,13 +19,13 @@ proc ::place_buffer {name x y input output {cell sg13g2_buf_16}} {
   return $inst
 }
 
-# buf_16 stages in series beside a tap, to hold back the loads behind it; returns the last net
+# CTS_STAGE_CELL stages in series beside a tap, to hold back the loads behind it; returns the last net
 proc ::delay_chain {prefix count x y input} {
   set net $input
   for {set stage 0} {$stage < $count} {incr stage} {
     set next [odb::dbNet_create [ord::get_db_block] ${prefix}_${stage}_net]
     $next setSigType CLOCK
-    place_buffer ${prefix}_$stage [expr {$x + $stage * 8.0}] [expr {$y - 8.0}] $net $next
+    place_buffer ${prefix}_$stage [expr {$x + $stage * 8.0}] [expr {$y - 8.0}] $net $next $::env(CTS_STAGE_CELL)
     set net $next
   }
   return $net
@@ -108,6 +108,8 @@ $trunk_net setSigType CLOCK
 place_buffer pix_clk_trunk_0 $trunk_x [expr {$pin_y - 12.0}] $port_net $trunk_net
 set y [expr {$pin_y - 12.0}]
 set stage 1
+# The tree builder gets only the nets that reach loads. In release 1.0 it was also given each tap's own net, which
+# drives just the heads of the branches, and built two levels there, 0.25 ns on every pix_clk pin.
 set tap_nets {}
 foreach {tap tap_y} $taps {
   # A tap up to a quarter segment past a stage takes no stage of its own. In route 8 the logic tap fell 1 um past
@@ -130,7 +132,6 @@ foreach {tap tap_y} $taps {
   set tap_net [odb::dbNet_create $block pix_clk_tap_${tap}_net]
   $tap_net setSigType CLOCK
   place_buffer pix_clk_tap_$tap [expr {$trunk_x + $buffer_width + 2.0}] $y $trunk_net $tap_net
-  lappend tap_nets [$tap_net getName]
   if {$tap eq "logic"} {
     set loads $logic_loads
   } else {
@@ -258,5 +259,5 @@ foreach inst [$block getInsts] {
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -clk_nets [join [concat $tap_nets $gated_nets] " "]]
-utl::info FLW 971 "tree builder on [llength $tap_nets] taps and [llength $gated_nets] gated clocks"
+  -buf_list $::env(CTS_TREE_BUFFERS) -clk_nets [join [concat $tap_nets $gated_nets] " "]]
+utl::info FLW 971 "tree builder on [llength $tap_nets] taps and [llength $gated_nets] gated clocks with $::env(CTS_TREE_BUFFERS)"

@@ -1,9 +1,65 @@
+# the tree builder's buffers below the given nets, down to the next gate or register
+proc ::tree_buffers {nets} {
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]
+          || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $found [$inst getName]]} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+      if {[[$inst findITerm X] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc ::set_tree_cell {nets cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set swapped 0
+  foreach inst [tree_buffers $nets] {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+# gated branches
+# The tree builder sizes every level from CTS_TREE_BUFFERS. Below the gates, where the registers clock only while
+# their gate is open, its buffers take CTS_GATED_BUFFER again, the cell of those branches in release 1.0, so that
+# their delay, and with it the insertion delay and the balance of the gated registers, stays as it was.
+set gate_outputs {}
+set gate_tree_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gate_outputs [[$inst findITerm GCLK] getNet]
+  }
+  if {[regexp {^(pix_clk_[a-z0-9]+_gate|cfg_clk_held)_[0-9]+$} [$inst getName]]} {
+    lappend gate_tree_nets [[$inst findITerm X] getNet]
+  }
+}
+utl::info FLW 974 "[set_tree_cell $gate_outputs $::env(CTS_GATED_BUFFER)] buffers below the gates set to\
+  $::env(CTS_GATED_BUFFER)"
+
+# gate trees
+# The trees from the gate branches of clock_trunk.tcl to the clock gates of both clocks take CTS_GATE_TREE_BUFFER,
+# which sets how soon the gated registers clock, and with them the insertion delay.
+utl::info FLW 975 "[set_tree_cell $gate_tree_nets $::env(CTS_GATE_TREE_BUFFER)] buffers of the gate trees set to\
+  $::env(CTS_GATE_TREE_BUFFER)"
+
 # clock fanout split
 # The tree builder leaves the root buffer of a small gated tree driving up to 32 leaf buffers, past the kit's fanout
 # limit of 8, and repair_design never touches clock nets. Every clock driver with more than 8 loads gets its loads
-# split by bisection into groups of at most 8, each behind a buf_16 at the centre of its group.
+# split by bisection into groups of at most 8, each behind a copy of the net's driver, or a CTS_GATED_BUFFER
+# behind a gate, at the centre of its group.
 set block [ord::get_db_block]
-set split_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set split_buffer [[ord::get_db] findMaster $::env(CTS_GATED_BUFFER)]
 set max_clock_fanout 8
 
 proc ::clock_driver {net} {
@@ -71,7 +127,12 @@ while {[llength $pending]} {
     }
     set group_net [odb::dbNet_create $block clknet_split_${split_count}_net]
     $group_net setSigType CLOCK
-    set inst [odb::dbInst_create $block $split_buffer clkbuf_split_$split_count]
+    set driver [clock_driver $net]
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      set master $split_buffer
+    }
+    set inst [odb::dbInst_create $block $master clkbuf_split_$split_count]
     $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
@@ -110,3 +171,8 @@ check_placement -verbose
 
 # cells added by repair join the supplies
 global_connect
+
+# netlist and estimated wire parasitics of the stage, for the idle power and insertion delay scripts
+# (make stage-checks STAGE=4_cts); the estimate writes one SPEF for each corner
+estimate_parasitics -placement -spef_file $::env(REPORTS_DIR)/4_cts.spef
+write_verilog $::env(REPORTS_DIR)/4_cts.v

@@ -11,6 +11,9 @@ fail() {
 netlist=${1:-}
 out=${2:-build/checks/idle_power}
 limit=${LIMIT_PCT:-15}
+# optional bounds in mW on the idle and on the sustained standard-cell power; empty leaves them out
+limit_mw=${LIMIT_MW:-}
+full_limit_mw=${FULL_LIMIT_MW:-}
 sdc=${SDC:-constraints/hoverla_shp_func.sdc}
 spef=${SPEF:-}
 jobs=${JOBS:-4}
@@ -111,11 +114,13 @@ for name in idle sustained; do
 done
 grep -h "^NOTE" "$out/idle.power.log"
 
-python3 - "$out" "$limit" "$netlist" << 'EOF'
+python3 - "$out" "$limit" "$netlist" "$limit_mw" "$full_limit_mw" << 'EOF'
 import re
 import sys
 
 out, limit, netlist = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+limit_mw = float(sys.argv[4]) if sys.argv[4] else None
+full_limit_mw = float(sys.argv[5]) if sys.argv[5] else None
 found = {}
 for name in ("idle", "sustained"):
     for key, value in re.findall(r"^POWER (\S+) (\S+)$", open(f"{out}/{name}.power.log").read(), re.M):
@@ -186,8 +191,17 @@ for name in windows:
 if annotated < 95:
     print(f"FAIL idle_power: only {annotated:.1f}% of pins have activity from the bench")
     sys.exit(1)
+failed = False
 if ratio > limit:
     print(f"FAIL idle_power: idle is {ratio:.2f}% of full load, over {limit:g}%")
+    failed = True
+if limit_mw is not None and idle > limit_mw:
+    print(f"FAIL idle_power: idle is {idle:.3f} mW, over {limit_mw:g} mW")
+    failed = True
+if full_limit_mw is not None and full >= full_limit_mw:
+    print(f"FAIL idle_power: full load is {full:.3f} mW, not below {full_limit_mw:g} mW")
+    failed = True
+if failed:
     sys.exit(1)
 print("PASS idle_power")
 EOF

@@ -115,6 +115,7 @@ set labels {
   pix_ungated_registers "pix_clk ungated registers"
   cfg_tree "cfg_clk tree, gates and branches"
   cfg_registers "cfg_clk registers"
+  hold "hold buffers"
   logic "logic and data buffers"
 }
 set sums [dict create]
@@ -127,7 +128,9 @@ foreach inst [get_cells -hierarchical *] {
     continue
   }
   set name [get_full_name $inst]
-  set key [expr {[dict exists $group $name] ? [dict get $group $name] : "logic"}]
+  # the hold repair names its buffers hold<number>
+  set key [expr {[dict exists $group $name] ? [dict get $group $name]
+    : [regexp {^hold[0-9]+$} $name] ? "hold" : "logic"}]
   lassign [sta::instance_power $inst $scene] internal switching leakage
   lassign [dict get $sums $key] cells dynamic static
   dict set sums $key [list [incr cells] [expr {$dynamic + $internal + $switching}] [expr {$static + $leakage}]]
