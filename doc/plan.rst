@@ -379,23 +379,30 @@ Clock tree
 ``pix_clk`` runs from its pin down the middle channel on a trunk of
 ``sg13g2_buf_16`` stages 320 um apart, or up to 400 um before a tap, with one
 tap for the logic above the array and one for each SRAM row channel. At each
-tap the loads split into branches, each behind its own chain of ``buf_16``
-stages, and the tree builder works only below the branch nets and the gates'
-outputs:
+tap the loads split into branches, each behind its own chain of ``buf_4``
+stages (about 0.13 ns each at the slow corner), and the tree builder works
+only below the branch nets and the gates' outputs:
 
 =============================== ================================================
 branch                          stages from the tap (flow/backend.mk)
 =============================== ================================================
-clock gates                     2 (``CTS_GATE_STAGES``)
+clock gates                     1 (``CTS_GATE_STAGES``)
 gate of the active registers    3, from the trunk itself (``CTS_WIDE_GATE_STAGES``)
-ungated registers               3 (``CTS_PORT_STAGES``); a tap with fewer than 8
+ungated registers               1 (``CTS_PORT_STAGES``); a tap with fewer than 8
                                 of them drives them from one ``buf_4`` instead,
                                 without a tree
-SRAMs                           2 (``CTS_SRAM_STAGES``)
+SRAMs                           1 (``CTS_SRAM_STAGES``)
 =============================== ================================================
 
-``cfg_clk`` is buffered at its pin and held back by 8 stages to the arrival of
-the active registers that take its settings; its ungated registers get 4 more.
+``cfg_clk`` is buffered at its pin and held back by 7 stages to the arrival of
+the active registers that take its settings; its ungated registers get 1 more.
+
+The cells follow the clock's activity. Above the gates both clocks run at full
+rate in every workload, so the tree builder is given ``buf_4`` only, and the
+trees that lead to clock gates are set to ``buf_8`` after it (flow/post_cts.tcl),
+since the gated registers' insertion delay passes through them. Below the gates
+the buffers are set back to ``buf_16``, the cell of release 1.0, so that the
+gated branches keep their delay and balance.
 
 Two clock offsets of this plan are finer than a stage (about 0.1 ns), so they
 are set by cells in front of the clock pins (flow/clock_offsets.tcl): after the
@@ -446,18 +453,80 @@ of which leakage                           11.6      11.6
 
 A cell's switching power is that of the net it drives, so the clock wires
 count with the buffers above them and each register's clock pin with the
-register. The idle share is 14.56% of full load against the limit of 15%.
-Route 7, without the transition limit, had 14.75%: the buffers that the limit
-added sit on data nets, which hardly switch in idle.
+register. The idle share of release 1.0 is 14.56% of full load against the
+limit of 15%.
 
-The tree above the gates is all ``sg13g2_buf_16``, which the tree builder
-chose for every level at clusters of 8, and it runs at full rate in both
-workloads. It is the first place to recover idle power: a buffer list of
-``buf_4`` and ``buf_8`` for the tree builder, and delay cells in place of the
-held-back ``buf_16`` stages, which would then need the port register skew
-and the insertion delay checked again. A clock gate at the ``cfg_clk`` root,
-opened by pending bus writes, comes next, but needs an RTL change at the
-root.
+Release 1.0's tree
+~~~~~~~~~~~~~~~~~~
+
+The tree builder had no buffer list, so it chose ``sg13g2_buf_16`` as root,
+leaf and only buffer, at clusters of 8 and a buffer distance of 200 um, and
+every held-back stage was a ``buf_16`` too. At 125 MHz and the typical corner a
+``buf_16`` takes 18.5 uW of internal power whatever it drives, against about
+4.5 uW for a ``buf_4`` and 9 uW for a ``buf_8``, and its input is 17.0 fF
+against 3.7 fF and 8.6 fF, so that every level of the tree also drove the
+heavy inputs of the next. The 113 ``buf_16`` above the ``pix_clk`` gates used
+2,086 uW inside the cells and 1,398 uW on their nets (7.8 pF, 69 fF a net).
+The parts of the clock network that run in idle, from the release 1.0 netlist
+(idle window, uW):
+
+=================================== ====== ======= ===========================
+part                                cells  idle    what it drives
+=================================== ====== ======= ===========================
+``pix_clk`` trunk and taps          8      210.8   trunk wire, 320 um a stage
+tree of the ungated registers       49     1,540.8 162 registers across the die
+tree of the clock gates             37     1,250.6 104 gates
+trees on the tap nets               9      204.9   2 or 3 branch heads a tap
+held-back stages (gate, port, wide) 13     299.6   the next stage, 8 um away
+SRAM branch                         12     222.7   4 SRAM clock pins
+offset cells, lone driver, loads    24     72.2
+``cfg_clk`` tree to its gates       37     640.8   121 gates and a branch head
+``cfg_clk`` stages, root, ungated   16     196.7
+``cfg_clk`` gates and loads         141    137.8
+=================================== ====== ======= ===========================
+
+Each held-back stage bought about 0.11 ns at the slow corner for 22 uW. The two
+levels that the tree builder put on each tap net, which drives only the heads
+of the branches, added 0.25 ns to every ``pix_clk`` pin for no balance.
+
+Release 1.1 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 holds the idle standard-cell power to at most 11% of full load and
+4.5 mW, and the sustained power below release 1.0's 40.80 mW, all measured as
+above. The network above the gates runs in both windows, so a cut of x mW
+there brings the share to (5.94 - x) / (40.80 - x), and 11% needs x of at
+least 1.63 mW, 4.5 mW at least 1.44 mW. The insertion delay at the slow corner
+stays at or below 2.66 ns at every clock pin, release 1.0's 2.657 ns, since the
+neighbours' budgets assume the specification's 2.7 ns. ``make signoff`` applies
+these targets (Makefile, ``IDLE_TARGETS`` and ``INSERTION_TARGETS``) and
+signoff/hoverla_shp.toml bounds sign-off's power at 41.85 mW.
+
+The cuts, planned from the reading above and tried at CTS on release 1.0's
+placement (placement parasitics, ``make stage-checks``):
+
+=================================== ======== ======== ==============================
+group                               1.0 (uW) CTS (uW) change
+=================================== ======== ======== ==============================
+``pix_clk`` trunk and taps          215.6    210.5    none
+``pix_clk`` tree above the gates    3,660.9  1,927.8  ``buf_4`` trees and stages,
+                                                      ``buf_8`` to the gates, no tap
+                                                      trees, 6 stages fewer
+``cfg_clk`` tree, gates, branches   937.3    581.7    ``buf_8`` to the gates, ``buf_4``
+                                                      stages, 4 stages fewer
+``pix_clk`` ungated registers       891.9    892.0    none (RTL frozen)
+``pix_clk`` gated branches          1.8      1.8      none, ``buf_16`` kept
+hold buffers, sustained             36.4     40.4     223 and 228 cells
+all standard cells, idle            5,977.6  3,882.5
+all standard cells, sustained       41,075.0 38,983.7
+idle share                          14.55%   9.96%
+=================================== ======== ======== ==============================
+
+The 1.0 column is release 1.0's database at CTS under the same estimate, which
+reads within 0.7% of its final figures. The gated branches run only while
+their gate is open, and are left as release 1.0 built them, so that the gated
+registers' insertion delay and balance do not move. The clock gates and the
+ungated registers need RTL changes to cut, and the RTL is frozen.
 
 Data transition
 ---------------

@@ -42,3 +42,8 @@ reason = "output pixel bits [15:10] are 0 by the interface specification, and th
 what = "unread_input"
 names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "input pixel bits [15:10] and address bits [1:0] are ignored by the interface specification"
+
+# release 1.1: below release 1.0's 41.86 mW on the sign-off workload
+[[goal]]
+figure = "power_mw"
+max = 41.85
