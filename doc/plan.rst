@@ -400,9 +400,10 @@ the active registers that take its settings; its ungated registers get 1 more.
 The cells follow the clock's activity. Above the gates both clocks run at full
 rate in every workload, so the tree builder is given ``buf_4`` only, and the
 trees that lead to clock gates are set to ``buf_8`` after it (flow/post_cts.tcl),
-since the gated registers' insertion delay passes through them. Below the gates
-the buffers are set back to ``buf_16``, the cell of release 1.0, so that the
-gated branches keep their delay and balance.
+since the gated registers' insertion delay passes through them. The SRAM tree,
+whose last level spans an SRAM pair with about 190 fF of wire, is set to
+``buf_16``. Below the gates the buffers are set back to ``buf_16``, the cell of
+release 1.0, so that the gated branches keep their delay and balance.
 
 Two clock offsets of this plan are finer than a stage (about 0.1 ns), so they
 are set by cells in front of the clock pins (flow/clock_offsets.tcl): after the

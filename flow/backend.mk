@@ -10,6 +10,7 @@ export CTS_BUF_DISTANCE = 200
 # branches keep buf_16, as in release 1.0, so that the insertion delay and balance below the gates stay as they were.
 export CTS_TREE_BUFFERS = sg13g2_buf_4
 export CTS_GATE_TREE_BUFFER = sg13g2_buf_8
+export CTS_SRAM_TREE_BUFFER = sg13g2_buf_16
 export CTS_STAGE_CELL = sg13g2_buf_4
 export CTS_GATED_BUFFER = sg13g2_buf_16
 # Stages bring the branches of each tap to one arrival (clock_trunk.tcl), about 0.13 ns each at the slow corner.
@@ -39,6 +40,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # the SRAM abstract gives its input pins no gate area, so each gets a diode before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# The repair after global routing stopped in the router with GRT-0183 (heap underflow during 3D maze routing) on a
+# hold buffer's net to two SRAM input drivers, a fault of this OpenROAD version. The route repair after detailed
+# routing (route_repair.tcl) repairs slew, capacitance, setup and hold on extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl

@@ -36,12 +36,16 @@ proc ::set_tree_cell {nets cell} {
 # their delay, and with it the insertion delay and the balance of the gated registers, stays as it was.
 set gate_outputs {}
 set gate_tree_nets {}
+set sram_tree_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
     lappend gate_outputs [[$inst findITerm GCLK] getNet]
   }
   if {[regexp {^(pix_clk_[a-z0-9]+_gate|cfg_clk_held)_[0-9]+$} [$inst getName]]} {
     lappend gate_tree_nets [[$inst findITerm X] getNet]
+  }
+  if {[regexp {^pix_clk_[a-z0-9]+_sram_[0-9]+$} [$inst getName]]} {
+    lappend sram_tree_nets [[$inst findITerm X] getNet]
   }
 }
 utl::info FLW 974 "[set_tree_cell $gate_outputs $::env(CTS_GATED_BUFFER)] buffers below the gates set to\
@@ -52,6 +56,12 @@ utl::info FLW 974 "[set_tree_cell $gate_outputs $::env(CTS_GATED_BUFFER)] buffer
 # which sets how soon the gated registers clock, and with them the insertion delay.
 utl::info FLW 975 "[set_tree_cell $gate_tree_nets $::env(CTS_GATE_TREE_BUFFER)] buffers of the gate trees set to\
   $::env(CTS_GATE_TREE_BUFFER)"
+
+# SRAM tree
+# Its last level spans an SRAM pair, about 190 fF of wire at global route. With buf_4 there (trial F) the SRAM clocks
+# arrived 0.09 ns later at global route than at CTS, past their planned lead, which the offset cells can only add to.
+utl::info FLW 976 "[set_tree_cell $sram_tree_nets $::env(CTS_SRAM_TREE_BUFFER)] buffers of the SRAM trees set to\
+  $::env(CTS_SRAM_TREE_BUFFER)"
 
 # clock fanout split
 # The tree builder leaves the root buffer of a small gated tree driving up to 32 leaf buffers, past the kit's fanout
