@@ -41,8 +41,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 # The repair after global routing stopped in the router with GRT-0183 (heap underflow during 3D maze routing) on a
-# hold buffer's net to two SRAM input drivers, a fault of this OpenROAD version. The route repair after detailed
-# routing (route_repair.tcl) repairs slew, capacitance, setup and hold on extracted parasitics instead.
+# hold buffer's net to two SRAM input drivers, a fault of this OpenROAD version (post_cts.tcl now keeps such nets from
+# repair). The route repair after detailed routing (route_repair.tcl) repairs slew, capacitance, setup and hold on
+# extracted parasitics instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

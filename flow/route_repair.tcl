@@ -39,6 +39,11 @@ proc ::buffer_slew_violators {} {
     if {[$db_net getSigType] ne "SIGNAL"} {
       continue
     }
+    # the SRAM feed nets that post_cts.tcl keeps from repair keep their violation for sign-off to report
+    if {[$db_net isDoNotTouch]} {
+      utl::warn FLW 998 "slew violator [$db_net getName] is kept from repair"
+      continue
+    }
     dict set nets [$db_net getName] [list $db_net [get_full_name $net]]
   }
   set count 0
