@@ -22,10 +22,10 @@ FLOORPLAN_INPUTS = flow/config.mk flow/strict_names.tcl flow/tracks.tcl flow/rou
 	constraints/hoverla_shp_flow.sdc constraints/hoverla_shp_func.sdc
 PLACE_INPUTS = flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/sram_drivers.tcl flow/post_detail_place.tcl \
 	flow/check_place.tcl flow/check_timing.tcl constraints/hoverla_shp_func.sdc constraints/hoverla_shp_shift.sdc
-CTS_INPUTS = flow/backend.mk flow/clock_trunk.tcl flow/clock_offsets.tcl flow/post_cts.tcl \
+CTS_INPUTS = flow/backend.mk flow/clock_trunk.tcl flow/clock_offsets.tcl flow/post_cts.tcl flow/sram_feeds.tcl \
 	constraints/hoverla_shp_flow.sdc constraints/hoverla_shp_func.sdc
 ROUTE_INPUTS = flow/backend.mk flow/routing_layers.tcl flow/pre_global_route.tcl flow/post_global_route.tcl \
-	flow/clock_offsets.tcl flow/route_repair.tcl
+	flow/clock_offsets.tcl flow/route_repair.tcl flow/sram_feeds.tcl
 FINAL_INPUTS = flow/backend.mk
 HANDOFF_INPUTS = flow/backend.mk flow/handoff.tcl constraints/hoverla_shp_func.sdc constraints/hoverla_shp_shift.sdc \
 	scripts/idle_power.sh scripts/idle_power.tcl scripts/handoff_power.py scripts/handoff_manifest.py

@@ -175,27 +175,10 @@ foreach group [clock_offset_groups] {
   set_clock_offset {*}$group
 }
 
-# SRAM feed nets
-# A net that feeds SRAM drivers in both row channels runs round an SRAM, about 270 um. Where hold repair put a delay
-# cell on one, the cell drove all of it, past the slew limit, and the incremental global route of the route repair
-# stopped on such a net with GRT-0183 (heap underflow in 3D maze routing). These nets stay as placement built them,
-# so that hold repair delays those SRAM inputs behind their drivers instead.
-set kept 0
-foreach net [[ord::get_db_block] getNets] {
-  set heights {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sram_driver_* [[$iterm getInst] getName]]} {
-      lappend heights [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 1]]
-    }
-  }
-  if {[llength $heights] > 1 && [tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights] > 100.0} {
-    $net setDoNotTouch 1
-    incr kept
-  }
-}
-utl::info FLW 977 "$kept nets to SRAM drivers in both row channels kept from repair"
-
+source $::env(FLOW_SCRIPTS)/sram_feeds.tcl
+keep_sram_feeds 1
 repair_timing_helper
+keep_sram_feeds 0
 detailed_placement
 check_placement -verbose
 

@@ -39,7 +39,7 @@ proc ::buffer_slew_violators {} {
     if {[$db_net getSigType] ne "SIGNAL"} {
       continue
     }
-    # the SRAM feed nets that post_cts.tcl keeps from repair keep their violation for sign-off to report
+    # the SRAM feed nets (sram_feeds.tcl) keep their violation for sign-off to report
     if {[$db_net isDoNotTouch]} {
       utl::warn FLW 998 "slew violator [$db_net getName] is kept from repair"
       continue
@@ -78,6 +78,7 @@ proc ::cell_states {block} {
 
 set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/clock_offsets.tcl
+source $::env(FLOW_SCRIPTS)/sram_feeds.tcl
 set ::offset_parasitics {}
 
 # A leaf clock net whose far pins see a slow edge gets a copy of its buffer on the same input net, at the centre of
@@ -190,9 +191,11 @@ proc ::repair_round {} {
   if {$::repair_round == 3} {
     split_slow_clock_nets 0.165
   }
+  keep_sram_feeds 1
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   buffer_slew_violators
   repair_timing -setup_margin 0.1 -hold_margin 0.08 -skip_buffer_removal -verbose
+  keep_sram_feeds 0
   detailed_placement
   check_placement -verbose
 
