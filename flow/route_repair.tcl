@@ -39,11 +39,7 @@ proc ::buffer_slew_violators {} {
     if {[$db_net getSigType] ne "SIGNAL"} {
       continue
     }
-    # the SRAM feed nets (sram_feeds.tcl) keep their violation for sign-off to report
-    if {[$db_net isDoNotTouch]} {
-      utl::warn FLW 998 "slew violator [$db_net getName] is kept from repair"
-      continue
-    }
+
     dict set nets [$db_net getName] [list $db_net [get_full_name $net]]
   }
   set count 0
@@ -59,7 +55,9 @@ proc ::buffer_slew_violators {} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    insert_buffer -net $sta_name -buffer_cell sg13g2_buf_4 \
+    # an SRAM feed net (sram_feeds.tcl) runs round an SRAM to drivers in both row channels
+    set cell [expr {$name in $::sram_feed_names ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -net $sta_name -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name slew_buffer_${::repair_round}_$count -net_name slew_buffer_${::repair_round}_${count}_net
     utl::info FLW 994 "slew buffer on $name, driven by [[$driver getInst] getName]"
@@ -191,9 +189,13 @@ proc ::repair_round {} {
   if {$::repair_round == 3} {
     split_slow_clock_nets 0.165
   }
+  # The SRAM feed nets get no buffer along their length, only a stronger one beside their driver
+  # (buffer_slew_violators), which keeps their route round the SRAM as it was.
   keep_sram_feeds 1
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+  keep_sram_feeds 0
   buffer_slew_violators
+  keep_sram_feeds 1
   repair_timing -setup_margin 0.1 -hold_margin 0.08 -skip_buffer_removal -verbose
   keep_sram_feeds 0
   detailed_placement

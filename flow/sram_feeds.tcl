@@ -1,9 +1,9 @@
 # SRAM feed nets
 # A net that feeds SRAM drivers in both row channels runs round an SRAM, about 270 um. Where hold repair put a delay
 # cell on one, the cell drove all of it, past the slew limit, and the incremental global route of the route repair
-# stopped on such a net with GRT-0183 (heap underflow in 3D maze routing). These nets are kept from timing repair,
-# which then delays those SRAM inputs behind their drivers. They are released again between repairs, because the
-# antenna repair must be able to add diodes to them.
+# stopped on such a net with GRT-0183 (heap underflow in 3D maze routing). These nets are kept from the resizer,
+# whose hold repair then delays those SRAM inputs behind their drivers. They are released again between repairs,
+# because the antenna repair must be able to add diodes to them and the route repair its slew buffers.
 proc ::sram_feed_nets {} {
   if {![info exists ::sram_feed_names]} {
     set ::sram_feed_names {}
