@@ -107,6 +107,19 @@ proc ::split_slow_clock_nets {limit} {
       utl::warn FLW 996 "clock net $name has slow pins but no buffer to copy"
       continue
     }
+    # A driver below buf_16 takes the next size instead. In the clean run of commit 13ba945 the copies of ten buf_4
+    # leaves of the ungated registers' tree loaded their parents, one of them to 259 fF and 0.45 ns, after the clock
+    # offsets had been set.
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set master [[$driver getMaster] getName]
+    if {[dict exists $sizes $master]} {
+      set larger [dict get $sizes $master]
+      utl::info FLW 989 "clock net $name: [$driver getName] resized to $larger"
+      $driver swapMaster [[ord::get_db] findMaster $larger]
+      lappend ::offset_touched_nets $name
+      incr count
+      continue
+    }
     set points {}
     foreach iterm $loads {
       lassign [[$iterm getInst] getLocation] load_x load_y
@@ -188,6 +201,10 @@ proc ::repair_round {} {
   }
   if {$::repair_round == 3} {
     split_slow_clock_nets 0.165
+    # the offset cells take their sizes again behind the resized and split leaves
+    foreach group [clock_offset_groups] {
+      retune_clock_offset {*}$group
+    }
   }
   # The SRAM feed nets get no buffer along their length, only a stronger one beside their driver
   # (buffer_slew_violators), which keeps their route round the SRAM as it was.
