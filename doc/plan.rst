@@ -529,6 +529,14 @@ their gate is open, and are left as release 1.0 built them, so that the gated
 registers' insertion delay and balance do not move. The clock gates and the
 ungated registers need RTL changes to cut, and the RTL is frozen.
 
+The first clean run of these changes (commit ``13ba945``, run record Route 12)
+measured, on its final netlist with sign-off's typical parasitics, 3.981 mW
+idle against 38.752 mW sustained (10.27%), with the tree above the gates at
+1,994.2 uW and the ``cfg_clk`` group at 619.5 uW, and 314 hold buffers
+(38.3 uW sustained) against release 1.0's 360 (66.3 uW). It missed the
+insertion delay (2.731 ns at ``u_regfile.status[1]``), so it is not a
+release.
+
 Data transition
 ---------------
 

@@ -32,6 +32,10 @@ route_8     route     0       0       0.188     0.071     0        0     840,976
 route_9     route     0       0       0.244     0.080     0        0     837,708  2.564    repair after diodes
 route_10    route     0       0       0.244     0.080     0        0     837,770  2.604    leaf clock split
 release_1   route     0       0       0.244     0.080     0        0     837,770  2.604    release 1.0
+cts_12      CTS       0       0       0.160     -0.014    --       --    825,425  2.558    sized tree, feeds kept
+route_11    route     0       0       -0.088    -0.027    0        0     830,514  2.612    trial F routed
+route_12    route     0       0       0.005     0.054     0        0     830,861  2.624    1.1 candidate, fails
+route_13    route     0       0       0.076     0.018     0        0     830,772  2.385    leaf resize, route only
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -90,3 +94,15 @@ that leaf clock net split (record ``route_10``).
 commit ``fc8648c`` with an empty build folder, and ``signoff run --release``
 on the same build (record ``release_1``). Its final netlist and DEF are
 those of ``route_10``.
+``cts_12`` tried clock trees sized to their loads above the gates on route
+10's placement (record ``cts_12``); its row is the tree of release 1.1 with
+the SRAM feed nets kept from repair, on the release run's own CTS database.
+``route_11`` routed an earlier trial without the global route stage's repair,
+which had stopped there on a router fault, and missed hold at an SRAM input
+(record ``route_11``). ``route_12`` is the clean-checkout ``make signoff``
+of commit ``13ba945``, meant as release 1.1. It met the power targets and
+failed sign-off's transition limit on one net and the own insertion delay
+script on the status registers' clock (record ``route_12``). Its hold
+columns are sign-off's, since the flow's stage report read +0.062 and
++0.026 ns. ``route_13`` reran the route stage alone from ``route_12``'s tree with
+the leaf resize of commit ``e6765b3`` (record ``route_13``).

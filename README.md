@@ -18,7 +18,21 @@ and ended with SIGNOFF PASS (30 checks passed, DRC and LVS among them) and
 every own script passing; `signoff run --release` on the same build also
 ended in SIGNOFF PASS. Nothing is on the pending list. The record is
 [Release 1.0](runs/release_1.rst); the picture above is that run's final
-layout. Commits after `fc8648c` change records and documents only.
+layout.
+
+**Release 1.1 is not yet made.** It is to cut the idle power of the clock
+network (Hoverla-SHP specification, section Idle power, which derives its
+targets: idle at most 11% of full load and 4.5 mW, sustained below 40.80 mW,
+insertion delay at most 2.66 ns). Main holds the flow changes since
+`fc8648c`: a clock tree sized to its loads above the gates, the SRAM feed
+nets kept from the resizer, and a route repair that resizes a slow clock
+leaf rather than copying it. The clean run of the candidate commit `13ba945`
+met the power targets but failed sign-off on five pins at 0.817 ns of slew
+(limit 0.8), and its own insertion delay script on the status registers'
+clock (2.731 ns at slow, over both the target and the specification's
+2.7 ns). Section Release 1.1 below gives its figures and what is open; the
+records are [Route 12](runs/route_12.rst) and [Route 13](runs/route_13.rst). The figures of the next section are
+release 1.0's.
 
 ## Targets and results
 
@@ -57,6 +71,43 @@ source. Its final netlist and DEF are byte for byte those of route 10.
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | met |
 | scan | eight chains, shift through all | 8 chains, 5,472 flops, pattern through every chain | met |
 
+## Release 1.1
+
+The clean run of commit `13ba945` (record Route 12) against release 1.0 and
+the release 1.1 targets (Hoverla-SHP specification, section Idle power):
+
+| figure | release 1.1 target | release 1.0 | `13ba945` | status |
+|---|---|---|---|---|
+| idle standard-cell power | at most 4.5 mW | 5.941 mW | 3.981 mW | met |
+| idle to full load | at most 11% | 14.56% | 10.27% | met |
+| sustained standard-cell power | below 40.80 mW | 40.802 mW | 38.752 mW | met |
+| sign-off power (goal) | at most 41.85 mW | 41.86 mW | 39.81 mW | met |
+| insertion delay, slow | at most 2.66 ns | 2.657 ns | 2.731 ns (`u_regfile.status[1]`) | missed |
+| status registers to `cfg_clk` balance, slow (plan) | within 0.1 ns | 0.000 ns | -0.212 ns | missed |
+| SRAM leads, slow (plan) | 0.3 +- 0.1 ns | 0.226 to 0.365 ns | 0.195 to 0.270 ns | missed |
+| data transition, slow | at most 0.8 ns | 0.773 ns | 0.817 ns on 5 pins of one net | missed |
+| hold, slow / fast | >= 0 | +0.251 / +0.076 ns | +0.005 / +0.054 ns | met |
+| setup, slow | >= 0 | +0.699 ns | +0.395 ns | met |
+| hold buffers | not grown | 360, 66.3 uW sustained | 314, 38.3 uW | met |
+
+Every other check of `signoff` passed (28 of 29, DRC and LVS among them), and
+every other own script passed. The clock tree above the gates takes 1.99 mW
+in idle against 3.59 mW, and the `cfg_clk` tree 0.62 mW against 0.98 mW.
+
+The misses have two causes (record Route 12). The insertion delay, the
+status balance, the slow hold margin and the SRAM lead all follow from the
+route repair's last round, which gave ten slow leaves of the ungated
+registers' `buf_4` tree a copy of their buffer after the clock offsets had
+last been sized. The slow net is a placement buffer's net round an SRAM,
+which the repair inside the global route stage had covered until that repair
+was skipped for a router fault. Commit `e6765b3` resizes a slow leaf's
+buffer instead of copying it and sizes the offset cells again after it; on
+the route stage alone (record Route 13) that moved the latest clock pin from
+2.624 to 2.385 ns and the status balance from -0.147 to +0.089 ns, on the
+flow's extraction. Still open before the next clean run: a repair of nets
+like `net12129` before detailed routing, and the lead of `g_buffer[2]`,
+within 0.005 ns of its lower bound in both runs.
+
 ## Status
 
 Closed: specification, reference model, full-size RTL at `COARSE_ROWS` = 5
@@ -69,9 +120,12 @@ their agreement check, the integration notes, the idle power breakdown
 (section Idle power), the whole sign-off run and release 1.0. The RTL is
 frozen (section RTL freeze).
 
-Open: nothing on the pending list, and no target unmet. runs/signoff.csv
-holds route 10's figures; the release run's `record` check compared all 19
-and found them equal.
+Open: release 1.1. Its first clean run (commit `13ba945`) met the power
+targets and missed the insertion delay, the status registers' balance, one
+SRAM lead and the transition limit on one net (section Release 1.1). Nothing
+is on the pending list: release 1.0 fails no check, and the misses of the
+`13ba945` run are open work, not waived. runs/signoff.csv holds release
+1.0's figures; those of the `13ba945` run were not recorded there.
 
 Not checked, or checked by hand only:
 
@@ -94,7 +148,8 @@ Weak points, written down here because no bar of `signoff` fails on them:
   select registers of the lowest line buffer, which the leaf net split made
   0.04 ns later;
 - idle power is 14.56% of full load, inside the 15% limit by 0.44
-  points; the tree above the gates, all `buf_16`, is 60% of it;
+  points; the tree above the gates, all `buf_16`, is 60% of it (main's flow
+  takes it to 10.27%, section Release 1.1);
 - the clock offsets are set against the flow's extraction, and the SRAM
   leads at sign-off (0.226 to 0.365 ns) use 0.074 ns of the 0.1 ns that the
   insertion delay script allows around 0.3 ns;
@@ -132,7 +187,10 @@ scripts against its bad inputs on the final database. For release 1.0,
 from a clean checkout, it took 103 minutes on 8 threads: 57 to the final
 database and GDS, and 46 for the hand-off views, sign-off with 8 jobs and
 the own scripts. `make signoff SIGNOFF_FLAGS=--record` also renews
-runs/signoff.csv. `signoff run signoff/hoverla_shp.toml --release` judges
+runs/signoff.csv, and `make signoff` holds the final design to the release
+1.1 targets. `make stage-checks STAGE=4_cts` (or `STAGE=5_1_grt`) runs the
+idle power and insertion delay scripts on a stage's netlist and estimated
+parasitics, to judge a clock tree before detailed routing. `signoff run signoff/hoverla_shp.toml --release` judges
 the same build against the release bars. `make handoff` writes
 the views into build/handoff/ (GDS, LEF with antenna figures, Liberty at
 slow and fast, netlist, SPEF at slow, fast and typical, SDC of both modes,
