@@ -31,8 +31,8 @@ met the power targets but failed sign-off on five pins at 0.817 ns of slew
 (limit 0.8), and its own insertion delay script on the status registers'
 clock (2.731 ns at slow, over both the target and the specification's
 2.7 ns). Section Release 1.1 below gives its figures and what is open; the
-records are [Route 12](runs/route_12.rst) and [Route 13](runs/route_13.rst). The figures of the next section are
-release 1.0's.
+records are [Route 12](runs/route_12.rst) and [Route 13](runs/route_13.rst).
+The figures of the next section are release 1.0's.
 
 ## Targets and results
 
@@ -94,13 +94,13 @@ Every other check of `signoff` passed (28 of 29, DRC and LVS among them), and
 every other own script passed. The clock tree above the gates takes 1.99 mW
 in idle against 3.59 mW, and the `cfg_clk` tree 0.62 mW against 0.98 mW.
 
-The misses have two causes (record Route 12). The insertion delay, the
-status balance, the slow hold margin and the SRAM lead all follow from the
-route repair's last round, which gave ten slow leaves of the ungated
-registers' `buf_4` tree a copy of their buffer after the clock offsets had
-last been sized. The slow net is a placement buffer's net round an SRAM,
-which the repair inside the global route stage had covered until that repair
-was skipped for a router fault. Commit `e6765b3` resizes a slow leaf's
+The insertion delay, the status balance and the slow hold margin follow
+from the route repair's last round (record Route 12), which gave ten slow
+leaves of the ungated registers' `buf_4` tree a copy of their buffer after
+the clock offsets had last been sized. The slow net (`net12129`) is a
+placement buffer's net round an SRAM; release 1.0, whose worst pin read
+0.773 ns, still had the repair inside the global route stage, which is now
+skipped for a router fault. Commit `e6765b3` resizes a slow leaf's
 buffer instead of copying it and sizes the offset cells again after it; on
 the route stage alone (record Route 13) that moved the latest clock pin from
 2.624 to 2.385 ns and the status balance from -0.147 to +0.089 ns, on the
