@@ -7,24 +7,44 @@ set_dont_use $::env(DONT_USE_CELLS)
 # routing with far more load than the earlier repairs assumed. They are repaired here against extracted values. This
 # runs in the detailed router's own session, because a router that reads these wires back from a database stops on
 # the short diagonal jogs at the SRAM pins (DRT-1010).
-# Sign-off's slow corner takes the capacitance of the same extraction rules times 1.12, so the extraction here is
-# scaled the same way. Without that, route 4 came to sign-off with one nand3_1 driving 0.25 pF at 3.4 ns of slew
-# (limit 2.5 ns) and a setup miss of 0.106 ns behind it, and a hold miss of 0.008 ns at the fast corner.
+# Sign-off extracts with the same rules and scales the capacitance in the SPEF header, by 1.12 at the slow corner and
+# 0.88 at the fast one, so the extraction here is written and read the same way, one file for each corner. Without
+# the scaling, route 4 came to sign-off with one nand3_1 driving 0.25 pF at 3.4 ns of slew (limit 2.5 ns) and a setup
+# miss of 0.106 ns behind it, and a hold miss of 0.008 ns at the fast corner. Up to commit e6765b3 the scaling was
+# asked of adjust_rc, which leaves the written SPEF as extracted: in the clean run of commit 13ba945 the flow read
+# 0.735 ns of slew on net12129 where sign-off read 0.817 ns on the same wires (0.207 pF against 0.207 x 1.12 pF).
 define_process_corner -ext_model_index 0 X
-proc ::extract_signoff_slow {name} {
+proc ::extract_signoff_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set raw $::env(RESULTS_DIR)/$name.raw.spef
+  write_spef $raw
+  set handle [open $raw]
+  set text [read $handle]
+  close $handle
+  file delete $raw
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled] != 1} {
+      utl::error FLW 988 "the extracted SPEF has no capacitance unit of 1 PF"
+    }
+    set file $::env(RESULTS_DIR)/${name}_$corner.spef
+    set handle [open $file w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $file
+  }
 }
 
 # A net that repair_design cannot rebuffer (makeBufferedNet fails on some routed nets, and the kit has the nand3
 # only at size 1) gets an sg13g2_buf_4 beside its driver that takes all its loads. The violators are read from the
-# timer's own report, since OpenSTA gives no list of them.
-proc ::buffer_slew_violators {} {
+# timer's own report, since OpenSTA gives no list of them, against a limit lowered by margin (a fraction) for the
+# rerouting and the diodes that follow; repair_design's own margin only reaches the nets that it can rebuffer.
+proc ::buffer_slew_violators {margin} {
+  # the SDC's limit, the specification's 0.8 ns, is lowered for the report and set again after it
+  set_max_transition [expr {0.8 * (1.0 - $margin)}] [current_design]
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set text [utl::redirectStringEnd]
+  set_max_transition 0.8 [current_design]
   set nets [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
@@ -76,6 +96,11 @@ proc ::cell_states {block} {
 
 set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/clock_offsets.tcl
+# After routing, a delay stage may also take buf_2 or buf_4, shorter steps than buf_1, so that a group that has come
+# out late can move back. In the clean run of commit 13ba945 the SRAM of g_buffer[2] had a buf_8 at its pin behind
+# a buf_1 (0.248 ns at slow), the first-round cell that sizes could not make any faster, and its lead fell to
+# 0.195 ns, under the plan's 0.2 ns.
+lappend ::offset_cells sg13g2_buf_2 sg13g2_buf_4
 source $::env(FLOW_SCRIPTS)/sram_feeds.tcl
 set ::offset_parasitics {}
 
@@ -176,14 +201,14 @@ proc ::split_slow_clock_nets {limit} {
   return $count
 }
 
-# Each round extracts, repairs slew, capacitance, setup (to 0.1 ns) and hold (to 0.08 ns, since one extraction
-# serves both corners here and sign-off's fast corner takes 0.88 times the capacitance), and reroutes the nets of
+# Each round extracts, repairs slew, capacitance, setup (to 0.1 ns) and hold (to 0.08 ns, for the diodes and the
+# rerouting that follow), and reroutes the nets of
 # every new, moved or resized cell. A second round checks the rerouted nets. A larger setup margin and the buffering
 # of every wire over 600 um made route 3 worse: the resizer judges each net that it has just changed without any
 # wire (EST-0027), and the rerouted nets came back longer than it assumed.
 proc ::repair_round {} {
   set block [ord::get_db_block]
-  extract_signoff_slow 5_4_repair_$::repair_round
+  extract_signoff_corners 5_4_repair_$::repair_round
   set before [cell_states $block]
 
   global_route -start_incremental
@@ -191,19 +216,16 @@ proc ::repair_round {} {
   # round a group still short of its target gets more cells, whose new nets have no parasitics until the second
   # round extracts them and sizes the cells again. This comes after the start of the incremental global route,
   # which otherwise never sees the new nets: in the first try of route 7 three of them stayed without a wire.
-  if {$::repair_round <= 2} {
-    foreach group [clock_offset_groups] {
-      retune_clock_offset {*}$group
-      if {$::repair_round == 1} {
-        set_clock_offset {*}$group
-      }
-    }
-  }
-  if {$::repair_round == 3} {
+  # Leaf clock nets with slow far pins are mended first, in the first round and again after the diodes, and the
+  # offset cells take their sizes behind them. In the clean run of commit 13ba945 and in route 13 this came only in
+  # the third round, whose resized leaves moved the status registers 0.11 to 0.13 ns early, too far for sizes alone.
+  if {$::repair_round in {1 3}} {
     split_slow_clock_nets 0.165
-    # the offset cells take their sizes again behind the resized and split leaves
-    foreach group [clock_offset_groups] {
-      retune_clock_offset {*}$group
+  }
+  foreach group [clock_offset_groups] {
+    retune_clock_offset {*}$group
+    if {$::repair_round == 1} {
+      set_clock_offset {*}$group
     }
   }
   # The SRAM feed nets get no buffer along their length, only a stronger one beside their driver
@@ -211,7 +233,7 @@ proc ::repair_round {} {
   keep_sram_feeds 1
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   keep_sram_feeds 0
-  buffer_slew_violators
+  buffer_slew_violators 0.05
   keep_sram_feeds 1
   repair_timing -setup_margin 0.1 -hold_margin 0.08 -skip_buffer_removal -verbose
   keep_sram_feeds 0
