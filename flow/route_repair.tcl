@@ -183,11 +183,11 @@ proc ::split_slow_clock_nets {limit} {
       }
     }
     lassign $far distance x y group
-    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_slew_$count]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_slew_${::repair_round}_$count]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block clknet_slew_${count}_net]
+    set copy_net [odb::dbNet_create $block clknet_slew_${::repair_round}_${count}_net]
     $copy_net setSigType CLOCK
     [$copy findITerm X] connect $copy_net
     foreach iterm $group {
