@@ -63,15 +63,17 @@ the clock pin (limit 2.7 ns):
 =========== ======= ====== ======== ======== ========
 clock       corner  pins   min ns   mean ns  max ns
 =========== ======= ====== ======== ======== ========
-``pix_clk`` slow    4,463  1.719    2.224    2.657
-``cfg_clk`` slow    1,013  1.679    2.024    2.222
-``pix_clk`` fast    4,463  0.752    0.981    1.202
-``cfg_clk`` fast    1,013  0.749    0.894    0.993
+``pix_clk`` slow    4,463  1.585    2.156    2.501
+``cfg_clk`` slow    1,013  1.904    2.256    2.394
+``pix_clk`` fast    4,463  0.687    0.915    1.052
+``cfg_clk`` fast    1,013  0.795    0.941    1.001
 =========== ======= ====== ======== ======== ========
 
-The latest pins are the window select registers of the lowest line buffer
-(``u_front.u_window.entry_select[2:0]``). Each SRAM clocks about 0.3 ns before
-its own read registers, by design.
+The latest pin at slow is ``u_regfile.status[1]``, one of the four status
+registers that the block clocks later on purpose, to meet the ``cfg_clk``
+registers that read them; at fast it is a window select register of the
+lowest line buffer (``u_front.u_window.entry_select[2]``). Each SRAM clocks
+about 0.3 ns before its own read registers, by design.
 
 Port timing
 -----------
@@ -105,33 +107,34 @@ Views against the design
 * Each of the 168 ports has one LEF pin, on the edge, layer and position of
   the pin plan (section Pins).
 * Every input pin that reaches a gate (89) carries the diode's diffusion area.
-* The SPEF files equal sign-off's extraction net by net: 51,955 nets,
-  403.426 pF at slow and 316.977 pF at fast.
+* The SPEF files equal sign-off's extraction net by net: 51,849 nets,
+  393.662 pF at slow and 309.306 pF at fast.
 
 The Liberty models were compared with static timing of the routed design at
 the same corner, with the same SPEF and the same settings (no source latency,
 no input drivers, no on-chip variation, no uncertainty). All 450 arcs and 168
-pin capacitances of each model agree, the largest difference being 3.2 ps
-(slow) and 3.1 ps (fast) on a clock-to-output arc. The worst value of each
+pin capacitances of each model agree, the largest difference being 2.3 ps
+(slow) and 2.2 ps (fast) on a clock-to-output arc. The worst value of each
 group in the models:
 
 ====================== ======================= =============== ===============
 ports                  figure                  slow ns         fast ns
 ====================== ======================= =============== ===============
-``s_axis_*`` inputs    setup / hold            1.187 / 1.650   0.312 / 0.739
-``m_axis_*`` outputs   clock to output         2.669 (max)     1.057 (min)
-``s_axil_*`` inputs    setup / hold            0.503 / 1.231   0.146 / 0.597
-``s_axil_*`` outputs   clock to output         3.087 (max)     1.080 (min)
-resets                 setup / hold            -0.841 / 1.088  -0.411 / 0.519
-``pix_clk``            latency min / max       1.547 / 2.497   0.682 / 1.136
-``cfg_clk``            latency min / max       1.503 / 2.148   0.677 / 0.961
+``s_axis_*`` inputs    setup / hold            1.179 / 1.525   0.350 / 0.645
+``m_axis_*`` outputs   clock to output         2.799 (max)     0.988 (min)
+``s_axil_*`` inputs    setup / hold            0.225 / 1.461   0.024 / 0.638
+``s_axil_*`` outputs   clock to output         3.218 (max)     1.108 (min)
+resets                 setup / hold            -1.010 / 1.239  -0.393 / 0.496
+``pix_clk``            latency min / max       1.420 / 2.292   0.620 / 0.968
+``cfg_clk``            latency min / max       1.537 / 2.189   0.653 / 0.919
 ====================== ======================= =============== ===============
 
 The models carry no on-chip variation and no clock uncertainty, so the chip
 adds its own. Against the block's own sign-off timing, with 5% derates and
 0.24 ns (setup) and 0.05 ns (hold) of uncertainty, the models are short by up
-to 0.45 ns of setup and 0.19 ns of hold at slow (0.33 and 0.11 ns at fast),
-and their minimum clock to output at fast is 0.05 ns later than sign-off's.
+to 0.42 ns of setup and 0.20 ns of hold at slow (0.31 and 0.11 ns at fast),
+and their minimum clock to output at fast is up to 0.055 ns later than
+sign-off's.
 
 Pins
 ----
@@ -206,7 +209,7 @@ apart for each of ``VDD`` and ``VSS`` (108 and 111 pin shapes), which the
 chip grid joins from TopMetal2. Signals use Metal1 to Metal5, and the block
 draws nothing on TopMetal2, which belongs to the chip. The static drop limit
 of 3% per rail is the block's own share. With every pin shape fed as an
-ideal source, the block drops 0.129% (VSS) and 0.142% (VDD) at the sign-off
+ideal source, the block drops 0.126% (VSS) and 0.118% (VDD) at the sign-off
 workload's power. The chip grid's drop to the block's pins adds to it, so
 the chip must budget its part within the total that the product allows.
 
@@ -217,15 +220,16 @@ typical parasitics (build/handoff/hoverla_shp_power.rpt):
 ======================== ============== ==========
 group                    sustained mW   idle mW
 ======================== ============== ==========
-clock network            20.041         4.980
-registers                15.234         0.928
-combinational logic      5.528          0.033
-standard cells           40.803         5.941
-of which leakage         0.012          0.012
+clock network            18.130         3.106
+registers                15.250         0.928
+combinational logic      5.459          0.031
+standard cells           38.839         4.065
+of which leakage         0.011          0.011
 SRAM macros (4)          1.410          0.002
 ======================== ============== ==========
 
-Idle is 14.56% of full load for the standard cells (limit 15%). The SRAM row
+Idle is 10.47% of full load for the standard cells (limit 15%, and 11% for
+release 1.1). The SRAM row
 is the macros' own Liberty model (internal energy on the clock, input and
 output pins by operation, and 396 nW of leakage each), and the array's power
 beyond it is not known here. The Hoverla-SHP specification, section Idle power,
@@ -273,19 +277,19 @@ The block's GDS contains filler cells in every free site of the rows, and no
 metal or active fill. The sign-off configuration leaves ``signoff``'s
 density rules out, since they judge a filled layout. The kit's density
 deck (``density.drc`` of the kit's KLayout rule decks) was run by hand on the
-release 1.0 GDS, with the block's outline as the chip area; its global
+release 1.1 GDS, with the block's outline as the chip area; its global
 readings are below. The SRAM layouts are part of the GDS and count.
 
 =========== ========= ========== ========== ================================
 layer       density   kit min    kit max    rules the deck reports
 =========== ========= ========== ========== ================================
-Activ       33.45%    35%        55%        AFil.g
-GatPoly     23.77%    15%        none       none
-Metal1      26.89%    35%        60%        M1.j; M1Fil.h in 1 window
-Metal2      13.91%    35%        60%        M2.j; M2Fil.h in 12 windows
-Metal3      16.64%    35%        60%        M3.j; M3Fil.h in 12 windows
-Metal4      13.56%    35%        60%        M4.j; M4Fil.h in 12 windows
-Metal5      11.62%    35%        60%        M5.j; M5Fil.h in 12 windows
+Activ       33.38%    35%        55%        AFil.g
+GatPoly     23.80%    15%        none       none
+Metal1      26.80%    35%        60%        M1.j; M1Fil.h in 2 windows
+Metal2      13.84%    35%        60%        M2.j; M2Fil.h in 12 windows
+Metal3      16.61%    35%        60%        M3.j; M3Fil.h in 12 windows
+Metal4      13.49%    35%        60%        M4.j; M4Fil.h in 12 windows
+Metal5      11.44%    35%        60%        M5.j; M5Fil.h in 12 windows
 TopMetal1   15.78%    25%        70%        TM1.c
 TopMetal2   0%        25%        70%        TM2.c
 =========== ========= ========== ========== ================================
@@ -301,13 +305,12 @@ block is free for the chip's grid (section Power and layers).
 Figures
 -------
 
-The figures in this note come from release 1.0: ``make signoff`` on a clean
-checkout of commit ``fc8648c`` with an empty build folder, flow on 8 threads.
+The figures in this note come from release 1.1: ``make signoff`` on a clean
+checkout of commit ``e723e71`` with an empty build folder, flow on 8 threads.
 That run's whole ``signoff`` (SIGNOFF PASS), its own scripts and its
 hand-off views give them; ``signoff run --release`` on the same build also
-ended in SIGNOFF PASS (run record Release 1.0). The density table and the
-stricter antenna reading were run by hand on the same GDS.
-The insertion delay table (section Clocks) was measured on route 10's
-database, whose netlist, DEF and sign-off parasitics are those of the
-release apart from the date lines; its maxima equal the release run's
-insertion delay script.
+ended in SIGNOFF PASS (run record Release 1.1). The density table and the
+stricter antenna reading were run by hand on the same GDS. The insertion
+delay table (section Clocks) was measured on the same final database with
+that run's sign-off parasitics, by the same clock arrival reading as the own
+insertion delay script; its maxima equal that script's.

@@ -537,6 +537,16 @@ idle against 38.752 mW sustained (10.27%), with the tree above the gates at
 insertion delay (2.731 ns at ``u_regfile.status[1]``), so it is not a
 release.
 
+Release 1.1 (commit ``e723e71``, run record Release 1.1) measured 4.065 mW
+idle against 38.838 mW sustained (10.47%), with the tree above the gates at
+2,077.3 uW and the ``cfg_clk`` group at 621.9 uW, 313 hold buffers (37.3 uW
+sustained), 39.89 mW of sign-off power and 2.501 ns of insertion delay at
+slow, which meets every target above. Its route repair reads the extraction
+scaled for each corner as sign-off scales it, resizes the slow clock leaves
+in its first round and sizes the offset cells behind them. The thirteen
+leaves that it resized put 150 uW back on the tree above the gates against
+the CTS trial.
+
 Data transition
 ---------------
 

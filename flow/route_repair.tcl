@@ -11,8 +11,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 0.88 at the fast one, so the extraction here is written and read the same way, one file for each corner. Without
 # the scaling, route 4 came to sign-off with one nand3_1 driving 0.25 pF at 3.4 ns of slew (limit 2.5 ns) and a setup
 # miss of 0.106 ns behind it, and a hold miss of 0.008 ns at the fast corner. Up to commit e6765b3 the scaling was
-# asked of adjust_rc, which leaves the written SPEF as extracted: in the clean run of commit 13ba945 the flow read
-# 0.735 ns of slew on net12129 where sign-off read 0.817 ns on the same wires (0.207 pF against 0.207 x 1.12 pF).
+# asked of adjust_rc, which scaled only the first round's extraction and left the second and third as extracted: in
+# the third round of the clean run of commit 13ba945 the flow read 0.735 ns of slew on net12129 where sign-off read
+# 0.817 ns on the same wires (0.207 pF against 0.207 x 1.12 pF).
 define_process_corner -ext_model_index 0 X
 proc ::extract_signoff_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -36,6 +36,7 @@ cts_12      CTS       0       0       0.160     -0.014    --       --    825,425
 route_11    route     0       0       -0.088    -0.027    0        0     830,514  2.612    trial F routed
 route_12    route     0       0       0.005     0.054     0        0     830,861  2.624    1.1 candidate, fails
 route_13    route     0       0       0.076     0.018     0        0     830,772  2.385    leaf resize, route only
+release_11  route     0       0       0.268     0.079     0        0     831,218  2.501    release 1.1
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -106,3 +107,9 @@ script on the status registers' clock (record ``route_12``). Its hold
 columns are sign-off's, since the flow's stage report read +0.062 and
 +0.026 ns. ``route_13`` reran the route stage alone from ``route_12``'s tree with
 the leaf resize of commit ``e6765b3`` (record ``route_13``).
+``release_11`` is release 1.1: ``make signoff`` from a clean checkout of
+commit ``e723e71`` with an empty build folder, and ``signoff run --release``
+on the same build (record ``release_1_1``). Its route repair reads the
+extraction scaled for each corner as sign-off's and mends slow clock leaves
+in its first round. Its hold and clock columns are sign-off's and the own
+insertion delay script's on sign-off's parasitics.

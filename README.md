@@ -11,35 +11,31 @@ AXI4-Lite on a divided `cfg_clk`. The block is 1,850 x 1,410 um with about
 
 ![routed layout](runs/routed.png)
 
-**Release 1.0 is commit `fc8648c`.** From a clean checkout of that commit
+**Release 1.1 is commit `e723e71`.** From a clean checkout of that commit
 with an empty build folder, `make signoff` built the design from RTL to GDS
 and the hand-off views, ran the whole `signoff` and every own script on them,
-and ended with SIGNOFF PASS (30 checks passed, DRC and LVS among them) and
+and ended with SIGNOFF PASS (29 checks passed, DRC and LVS among them) and
 every own script passing; `signoff run --release` on the same build also
-ended in SIGNOFF PASS. Nothing is on the pending list. The record is
-[Release 1.0](runs/release_1.rst); the picture above is that run's final
-layout.
+ended in SIGNOFF PASS. Release 1.1 cuts the idle power of the clock network
+and meets its targets (Hoverla-SHP specification, section Idle power): idle
+10.47% of full load and 4.065 mW, sustained 38.838 mW, insertion delay
+2.501 ns at slow. Nothing is on the pending list. The record is
+[Release 1.1](runs/release_1_1.rst); the picture above is that run's final
+layout, and runs/signoff.csv holds that run's figures.
 
-**Release 1.1 is not yet made.** It is to cut the idle power of the clock
-network (Hoverla-SHP specification, section Idle power, which derives its
-targets: idle at most 11% of full load and 4.5 mW, sustained below 40.80 mW,
-insertion delay at most 2.66 ns). Main holds the flow changes since
-`fc8648c`: a clock tree sized to its loads above the gates, the SRAM feed
-nets kept from the resizer, and a route repair that resizes a slow clock
-leaf rather than copying it. The clean run of the candidate commit `13ba945`
-met the power targets but failed sign-off on five pins at 0.817 ns of slew
-(limit 0.8), and its own insertion delay script on the status registers'
-clock (2.731 ns at slow, over both the target and the specification's
-2.7 ns). Section Release 1.1 below gives its figures and what is open; the
-records are [Route 12](runs/route_12.rst) and [Route 13](runs/route_13.rst).
-The figures of the next section are release 1.0's.
+**Release 1.0 is commit `fc8648c`** (record [Release 1.0](runs/release_1.rst)),
+which stays buildable as it was. Its figures are in the second column of
+section Release 1.1 below.
+
+Commits after `e723e71` change records and documents, and one comment in
+flow/route_repair.tcl; the flow's steps are those of the release.
 
 ## Targets and results
 
-Figures come from the release 1.0 run (`make signoff` on a clean checkout of
-commit `fc8648c`, flow on 8 threads): the whole `signoff` run and the
+Figures come from the release 1.1 run (`make signoff` on a clean checkout of
+commit `e723e71`, flow on 8 threads): the whole `signoff` run and the
 project's own scripts on its final database, unless the row names another
-source. Its final netlist and DEF are byte for byte those of route 10.
+source.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -47,66 +43,59 @@ source. Its final netlist and DEF are byte for byte those of route 10.
 | throughput | 1 pixel per clock | 1,000,000 pixels per million clocks | met |
 | latency | constant, in a register | 22 clocks + 2 lines on every pixel | met |
 | outline | at most 2,608,500 um2 | 1,850 x 1,410 um = 2,608,500 um2 | met |
-| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | +0.699 ns (SRAM read path) | met |
-| class-hysteresis loop, slow | closes in one cycle | +6.358 ns slack | met |
-| gain-smoother loop, slow | closes in one cycle | +2.680 ns slack | met |
-| SRAM read, slow | setup met | +0.704 ns slack | met |
-| hold, slow and fast, both modes | >= 0 | +0.076 ns worst (fast), +0.251 ns at slow | met |
-| data transition, both modes (plan) | at most 0.8 ns | 0.773 ns worst (slow) | met |
-| clock-path transition, both modes, both corners | at most 0.8 ns | 0.166 ns slow, 0.108 ns fast (every tree pin) | met |
-| clock-pin slew, typical | at most 150 ps | 86 ps | met |
-| port register skew, slow | at most 0.5 ns from the clock's mean | 0.314 ns (pix_clk), 0.179 ns (cfg_clk) | met |
-| clock balance at the registers that exchange data (plan) | within 0.1 ns, slow and fast | 0.000 ns (status to cfg_clk), 0.013 ns (settings to pix_clk) at slow; 0.008 and -0.000 ns at fast | met |
-| SRAM clock lead over its read registers, slow (plan) | 0.3 ns | 0.226 to 0.365 ns (checked at 0.3 +- 0.1) | met |
-| insertion delay, every clock pin | at most 2.7 ns | 2.657 ns slow, 1.202 ns fast | met |
-| idle standard-cell power | at most 15% of full load | 14.56% (5.941 of 40.802 mW, final netlist with parasitics) | met |
+| setup at 125 MHz, slow corner, 5% OCV | WNS >= 0 | +0.397 ns (`u_regfile.settings` to `u_front.u_stream_in.word`) | met |
+| class-hysteresis loop, slow | closes in one cycle | +6.368 ns slack | met |
+| gain-smoother loop, slow | closes in one cycle | +2.687 ns slack | met |
+| SRAM read, slow | setup met | +0.763 ns slack | met |
+| hold, slow and fast, both modes | >= 0 | +0.079 ns worst (fast), +0.268 ns at slow | met |
+| data transition, both modes (plan) | at most 0.8 ns | 0.756 ns worst (slow, an SRAM input driver) | met |
+| clock-path transition, both modes, both corners | at most 0.8 ns | 0.185 ns slow, 0.089 ns fast (every tree pin) | met |
+| clock-pin slew, typical | at most 150 ps | 106 ps | met |
+| port register skew, slow | at most 0.5 ns from the clock's mean | 0.153 ns (pix_clk), 0.131 ns (cfg_clk) | met |
+| clock balance at the registers that exchange data (plan) | within 0.1 ns, slow and fast | -0.036 ns (status to cfg_clk), -0.077 ns (settings to pix_clk) at slow; 0.026 and -0.004 ns at fast | met |
+| SRAM clock lead over its read registers, slow (plan) | 0.3 ns | 0.258 to 0.294 ns (checked at 0.3 +- 0.1) | met |
+| insertion delay, every clock pin | at most 2.7 ns (release 1.1: 2.66 ns) | 2.501 ns slow, 1.052 ns fast | met |
+| idle standard-cell power | at most 15% of full load (release 1.1: 11% and 4.5 mW) | 10.47% (4.065 of 38.838 mW, final netlist with parasitics) | met |
+| sustained standard-cell power (release 1.1) | below 40.80 mW | 38.838 mW | met |
+| sign-off power, goal (release 1.1) | at most 41.85 mW | 39.89 mW | met |
 | gated flops | at least 90% | 96.8% (5,299 of 5,476), at most one gate on a path | met |
-| static IR drop | 3% per rail | 0.129% (VSS), 0.142% (VDD) | met |
-| grid current density | DC limits | at most 15.73% of the limit (Metal1) | met |
+| static IR drop | 3% per rail | 0.126% (VSS), 0.118% (VDD) | met |
+| grid current density | DC limits | at most 14.53% of the limit (Metal1) | met |
 | utilization at placement | 53% | 53.1% | met |
 | DRC and LVS | clean, no waiver | DRC clean (862 rules of the kit's deck with its extra rules in `make signoff`'s run, 590 in the release run, which leaves the extra rules out), LVS clean; the SRAM is a black box to both | met |
 | input port antennas | protected | a diode at each of the 89 input pins that reach a gate; the stricter copy of the kit's antenna deck, run by hand on the release GDS, finds nothing | met |
-| hand-off views | agree with the design | Liberty arcs within 3.2 ps of static timing, LEF equal to GDS and the pin plan, SPEF equal to sign-off's | met |
+| hand-off views | agree with the design | Liberty arcs within 2.3 ps of static timing, LEF equal to GDS and the pin plan, SPEF equal to sign-off's | met |
 | coverage | 90% lines and branches | 99.7% and 98.3% | met |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | met |
 | scan | eight chains, shift through all | 8 chains, 5,472 flops, pattern through every chain | met |
 
 ## Release 1.1
 
-The clean run of commit `13ba945` (record Route 12) against release 1.0 and
-the release 1.1 targets (Hoverla-SHP specification, section Idle power):
+Release 1.1 against release 1.0, both clean-checkout `make signoff` runs with
+sign-off's parasitics (records Release 1.0 and Release 1.1):
 
-| figure | release 1.1 target | release 1.0 | `13ba945` | status |
+| figure | release 1.1 target | release 1.0 | release 1.1 | status |
 |---|---|---|---|---|
-| idle standard-cell power | at most 4.5 mW | 5.941 mW | 3.981 mW | met |
-| idle to full load | at most 11% | 14.56% | 10.27% | met |
-| sustained standard-cell power | below 40.80 mW | 40.802 mW | 38.752 mW | met |
-| sign-off power (goal) | at most 41.85 mW | 41.86 mW | 39.81 mW | met |
-| insertion delay, slow | at most 2.66 ns | 2.657 ns | 2.731 ns (`u_regfile.status[1]`) | missed |
-| status registers to `cfg_clk` balance, slow (plan) | within 0.1 ns | 0.000 ns | -0.212 ns | missed |
-| SRAM leads, slow (plan) | 0.3 +- 0.1 ns | 0.226 to 0.365 ns | 0.195 to 0.270 ns | missed |
-| data transition, slow | at most 0.8 ns | 0.773 ns | 0.817 ns on 5 pins of one net | missed |
-| hold, slow / fast | >= 0 | +0.251 / +0.076 ns | +0.005 / +0.054 ns | met |
-| setup, slow | >= 0 | +0.699 ns | +0.395 ns | met |
-| hold buffers | not grown | 360, 66.3 uW sustained | 314, 38.3 uW | met |
+| idle standard-cell power | at most 4.5 mW | 5.941 mW | 4.065 mW | met |
+| idle to full load | at most 11% | 14.56% | 10.47% | met |
+| sustained standard-cell power | below 40.80 mW | 40.802 mW | 38.838 mW | met |
+| sign-off power (goal) | at most 41.85 mW | 41.86 mW | 39.89 mW | met |
+| insertion delay, slow | at most 2.66 ns | 2.657 ns | 2.501 ns (`u_regfile.status[1]`) | met |
+| insertion delay, fast | reported | 1.202 ns | 1.052 ns | -- |
+| hold buffers | not grown | 360, 66.3 uW sustained | 313, 37.3 uW | met |
+| setup, slow | >= 0 | +0.699 ns | +0.397 ns | met |
+| hold, fast / slow | >= 0 | +0.076 / +0.251 ns | +0.079 / +0.268 ns | met |
+| clock-pin slew, typical | at most 150 ps | 86.3 ps | 105.5 ps | met |
+| data transition, slow | at most 0.8 ns | 0.773 ns | 0.756 ns | met |
 
-Every other check of `signoff` passed (28 of 29, DRC and LVS among them), and
-every other own script passed. The clock tree above the gates takes 1.99 mW
-in idle against 3.59 mW, and the `cfg_clk` tree 0.62 mW against 0.98 mW.
-
-The insertion delay, the status balance and the slow hold margin follow
-from the route repair's last round (record Route 12), which gave ten slow
-leaves of the ungated registers' `buf_4` tree a copy of their buffer after
-the clock offsets had last been sized. The slow net (`net12129`) is a
-placement buffer's net round an SRAM; release 1.0, whose worst pin read
-0.773 ns, still had the repair inside the global route stage, which is now
-skipped for a router fault. Commit `e6765b3` resizes a slow leaf's
-buffer instead of copying it and sizes the offset cells again after it; on
-the route stage alone (record Route 13) that moved the latest clock pin from
-2.624 to 2.385 ns and the status balance from -0.147 to +0.089 ns, on the
-flow's extraction. Still open before the next clean run: a repair of nets
-like `net12129` before detailed routing, and the lead of `g_buffer[2]`,
-within 0.005 ns of its lower bound in both runs.
+The clock tree above the `pix_clk` gates takes 2.08 mW in idle against
+3.59 mW, and the `cfg_clk` tree, gates and branches 0.62 mW against 0.98 mW
+(record Release 1.1, section Cut per group). Both releases meet every limit
+of the specification in section Targets and results; only release 1.1 meets
+the release 1.1 targets. The earlier clean run of commit `13ba945`
+(record [Route 12](runs/route_12.rst)) met the power targets and failed on
+one net's transition and on the status registers' clock; the three commits
+after it, all in the route repair, are described in the release record.
 
 ## Status
 
@@ -117,22 +106,17 @@ testbench, constraints for both modes with a derived transition limit of
 clock trunk with the plan's clock offsets (section Clock tree), routing, GDS,
 a diode at every input port that reaches a gate, the hand-off views with
 their agreement check, the integration notes, the idle power breakdown
-(section Idle power), the whole sign-off run and release 1.0. The RTL is
-frozen (section RTL freeze).
+(section Idle power), the whole sign-off run, release 1.0 and release 1.1.
+The RTL and the testbench are frozen (section RTL freeze).
 
-Open: release 1.1. Its first clean run (commit `13ba945`) met the power
-targets and missed the insertion delay, the status registers' balance, one
-SRAM lead and the transition limit on one net (section Release 1.1). Nothing
-is on the pending list: release 1.0 fails no check, and the misses of the
-`13ba945` run are open work, not waived. runs/signoff.csv holds release
-1.0's figures; those of the `13ba945` run were not recorded there.
+Open: nothing. Nothing is on the pending list.
 
 Not checked, or checked by hand only:
 
 - density: the sign-off configuration leaves `signoff`'s density rules
   out, since the block carries no fill. The
-  kit's density deck, run by hand on the release GDS, finds no layer over a
-  maximum and Activ, Metal1 to Metal5 and both top metals under their
+  kit's density deck, run by hand on the release 1.1 GDS, finds no layer over
+  a maximum and Activ, Metal1 to Metal5 and both top metals under their
   minima, which the chip's fill must raise (integration notes, section
   Density and fill);
 - the SRAM macros' inside: they are black boxes to DRC and LVS (their pins,
@@ -144,15 +128,14 @@ Not checked, or checked by hand only:
 
 Weak points, written down here because no bar of `signoff` fails on them:
 
-- the insertion delay is 2.657 ns at slow against 2.7 ns, at the window
-  select registers of the lowest line buffer, which the leaf net split made
-  0.04 ns later;
-- idle power is 14.56% of full load, inside the 15% limit by 0.44
-  points; the tree above the gates, all `buf_16`, is 60% of it (main's flow
-  takes it to 10.27%, section Release 1.1);
-- the clock offsets are set against the flow's extraction, and the SRAM
-  leads at sign-off (0.226 to 0.365 ns) use 0.074 ns of the 0.1 ns that the
-  insertion delay script allows around 0.3 ns;
+- the latest clock pin is a status register (2.501 ns at slow) behind its
+  own offset cells: the route repair can only resize those cells, and the
+  slowest of the four status groups ends 0.08 ns after its target in the
+  repair's last reading, while the mean balance is -0.036 ns;
+- the route repair resized thirteen clock leaves, which put 150 uW back on
+  the tree above the gates against its CTS trial;
+- hold at the fast corner is +0.079 ns, from `u_pix_reset.clear_stages[1]`
+  to `u_regfile.status[1]`;
 - the locked limits give `cells` = 64000, twice the requirements' estimate
   of about 32,000, and a scan-shift load of 10 fF against the plan's 20 fF.
   Neither causes a failure, so no pending row was added.
@@ -183,10 +166,10 @@ checkout, runs the whole `signoff` and every own measurement on them (clock
 insertion and balance, clock-path slew, idle power with its breakdown,
 current density, scan shift, gated flops, four-state reset, floorplan, loops
 and the agreement of the views with the design), and checks each of those
-scripts against its bad inputs on the final database. For release 1.0,
-from a clean checkout, it took 103 minutes on 8 threads: 57 to the final
-database and GDS, and 46 for the hand-off views, sign-off with 8 jobs and
-the own scripts. `make signoff SIGNOFF_FLAGS=--record` also renews
+scripts against its bad inputs on the final database. For release 1.1,
+from a clean checkout, it took 123 minutes on 8 threads: 65 to the final
+database and GDS, 32 for the hand-off views and sign-off with 8 jobs, and
+26 for the own scripts and their bad inputs. `make signoff SIGNOFF_FLAGS=--record` also renews
 runs/signoff.csv, and `make signoff` holds the final design to the release
 1.1 targets. `make stage-checks STAGE=4_cts` (or `STAGE=5_1_grt`) runs the
 idle power and insertion delay scripts on a stage's netlist and estimated
