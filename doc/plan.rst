@@ -408,8 +408,9 @@ release 1.0, so that the gated branches keep their delay and balance.
 Two clock offsets of this plan are finer than a stage (about 0.1 ns), so they
 are set by cells in front of the clock pins (flow/clock_offsets.tcl): after the
 tree, on placement parasitics, and again after detailed routing, on extracted
-parasitics, where the cells are sized again and a group still short of its
-target gets more cells.
+parasitics scaled for each corner as sign-off scales them, where the cells are
+sized again behind the clock leaves that the route repair resizes, and a group
+still short of its target gets more cells in the first round.
 
 * Each SRAM clocks 0.3 ns before the mean of its own read registers at the slow
   corner, since the macro's clock-to-output is 6.4 to 6.6 ns there.
@@ -568,7 +569,8 @@ power). The clock paths stay far below the limit, since sign-off holds the
 clock pins to 150 ps at the typical corner.
 
 The flow repairs to the limit with a margin of 15% from placement on and 10%
-in the route repair. ``make signoff`` measures the clock paths on their own
+in the route repair, where a net that the resizer cannot rebuffer takes a
+buffer beside its driver from 0.76 ns (5%). ``make signoff`` measures the clock paths on their own
 (scripts/clock_slew.tcl): the slew at every pin of both trees, buffers, gates
 and clock pins, at both corners in both modes, against the SDC's limit.
 
