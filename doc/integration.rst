@@ -73,7 +73,16 @@ The latest pin at slow is ``u_regfile.status[1]``, one of the four status
 registers that the block clocks later on purpose, to meet the ``cfg_clk``
 registers that read them; at fast it is a window select register of the
 lowest line buffer (``u_front.u_window.entry_select[2]``). Each SRAM clocks
-about 0.3 ns before its own read registers, by design.
+about 0.3 ns before its own read registers, by design (0.258 to 0.294 ns at
+slow).
+
+Inside the block the two trees are balanced where data crosses between them,
+with the pins' rising edges aligned: the mean arrival of the registers that
+capture from the other clock is within 0.1 ns of that of the registers that
+launch to them. It is -0.036 ns from the ``pix_clk`` status registers to
+``cfg_clk`` and -0.077 ns from ``cfg_clk`` to the ``pix_clk`` registers at
+slow, and 0.026 and -0.004 ns at fast. Any skew between the two clock pins
+that the chip adds comes on top of these.
 
 Port timing
 -----------
