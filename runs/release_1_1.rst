@@ -22,7 +22,8 @@ What changed from the clean run of ``13ba945``
 
 The clean run of ``13ba945`` (record Route 12) failed sign-off's transition
 limit on one net and the own insertion delay script on the status
-registers' clock. Two commits after it change only flow/route_repair.tcl:
+registers' clock. Three commits after it change the flow, all in
+flow/route_repair.tcl:
 
 * ``e6765b3``: a slow clock leaf driven by a buffer below ``buf_16`` takes
   the next size instead of a copy of its buffer, and the clock offset cells
@@ -56,7 +57,7 @@ step                                                time
 =================================================== ============
 synthesis to the final database and GDS (flow)      64 min 33 s
 hand-off views and ``signoff`` (8 jobs)             32 min 20 s
-own scripts and their bad inputs                    26 min 16 s
+own scripts and their bad inputs                    26 min 4 s
 ``make signoff`` in all                             122 min 57 s
 ``signoff run --release`` (8 jobs, after it)        7 min 27 s
 =================================================== ============
