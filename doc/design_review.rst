@@ -126,3 +126,75 @@ check named in the last column. Runs are the testbench's ``+test=`` entries
      - ``CTRL.UPDATE_HOLD`` keeps the previous active set while it is set, and
        clearing it releases every write together.
      - ``update``
+
+Memory self-test
+----------------
+
+The memory self-test of release 1.2 and its ECO were reviewed the same way
+before the patch was written. Runs are those of the patched testbench, which
+the ECO's sign-off configuration runs on the RTL and on both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A frame ends with ``m_axis_tready`` low and up to 32 pixels in the
+       output FIFO. The input side is idle after a fixed drain of 16 clocks,
+       so START is accepted, and forcing ``m_axis_tvalid`` low while a pixel is
+       offered breaks AXI4-Stream.
+     - high
+     - START is accepted only with no frame in the pipeline, the output FIFO
+       empty and no start-of-frame beat waiting. ``m_axis_tvalid`` is not
+       forced.
+     - ``backpressure`` (START with ``m_axis_tready`` low and pixels in the
+       FIFO is refused, the pixels leave unchanged, a START after the FIFO
+       drains runs)
+   * - E2
+     - The ECO copies the cones of the changed registers (``s_axis_tready``,
+       the SRAM read enables, the bus read data) and sweeps the gates and hold
+       buffers of release 1.1 left without a load, so a frozen placement check,
+       which fails on any removed cell, fails.
+     - medium
+     - Each removed cell is listed under the frozen check's exceptions with
+       its reason. Every remaining cell keeps its place.
+     - the ECO configuration's frozen check, and the ECO report of added,
+       removed, resized and moved cells
+   * - E3
+     - A test ends with DONE and a FAIL bit set, and the engine's gate closes.
+       A ``pix_rst_n`` pulse then reaches status registers whose clock is off,
+       so they keep DONE and FAIL. Made ungated instead, seven new senders to
+       ``cfg_clk`` pull the clock balance from -0.036 ns to about +0.13 ns,
+       over 0.1 ns.
+     - medium
+     - The engine's gate also opens while the pixel clear is asserted, so no
+       register of the engine is ungated.
+     - ``pix_reset`` (failing test, gate closed, ``pix_rst_n`` pulse,
+       ``MEMTEST`` reads 0), and scripts/insertion_delay.tcl on the ECO
+       database
+   * - E4
+     - The compare registers for bits 63:60 of four macros on the engine's
+       one gate make a clock net of about 2,040 um and 16 pins, about 300 fF
+       against the 38 fF that a gate drives, and the ECO builds no tree, so
+       clock slew and insertion delay fail.
+     - medium
+     - Each macro's compare registers for bits 63:60 are clocked from that
+       macro's read gate.
+     - scripts/clock_slew.tcl and scripts/insertion_delay.tcl on the ECO
+       database at both corners
+   * - E5
+     - ``A_BIST_EN`` has no setup or hold arc in the macro's Liberty, yet
+       selects clock, enables, address and data inside the macro. Dropping it
+       on the edge of the last test read lands about 1 ns after the macro's
+       clock, inside the 0.85 ns hold of ``A_ADDR`` at the slow corner, and no
+       timing check sees it.
+     - medium
+     - ``A_BIST_EN`` changes only on an edge with ``A_MEN`` and
+       ``A_BIST_MEN`` low in the cycle before and the cycle after.
+     - an assertion in the testbench's memory model on every macro, in every
+       run on the RTL and on both netlists

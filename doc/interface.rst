@@ -59,6 +59,8 @@ late. It is low:
   clocks;
 * while a short line is being completed (see Stream errors);
 * while a start-of-frame beat waits for the previous frame to drain;
+* while a memory self-test runs (``MEMTEST.BUSY``), from the clock edge that
+  starts it;
 * while the output FIFO has no room for another column of outputs in flight
   (the block keeps two entries in hand, because the ready is decided a clock
   ahead).
@@ -180,6 +182,15 @@ read of ``STATUS`` after a clear    a read accepted after the clear's write
                                     the event has happened again
 clear and a new event on one status the bit stays set
 bit on the same ``pix_clk`` edge
+START while a self-test runs        the test runs on unchanged and REFUSED is
+                                    set
+START and a TUSER beat accepted on  START is refused, the frame starts
+the same ``pix_clk`` edge
+read of ``MEMTEST`` on the edge at  the read returns BUSY 1 and DONE 0, with
+which DONE sets                     FAIL as far as the test has come; the next
+                                    read returns DONE 1 and the final FAIL
+START while ``pix_rst_n`` or its    no effect, ``MEMTEST`` reads 0
+clear is asserted
 =================================== =============================================
 
 ``RDATA``, ``BRESP`` and ``RRESP`` keep their last value between transfers.
@@ -215,7 +226,7 @@ Register map
 ======= ================== ====== ====================================================
 offset  name               access fields
 ======= ================== ====== ====================================================
-0x000   ID                 RO     [31:16] 0x5348, [15:8] version 0x01,
+0x000   ID                 RO     [31:16] 0x5348, [15:8] version 0x02,
                                   [7:0] ``COARSE_ROWS``
 0x004   CTRL               RW     [0] UPDATE_HOLD
 0x008   STATUS             W1C    [0] SHORT_LINE, [1] LONG_LINE, [2] SHORT_FRAME,
@@ -236,11 +247,17 @@ offset  name               access fields
 0x04C   SPACING            RW     [2:0] fine, [6:4] mid, [10:8] coarse
 0x050   SMOOTH             RW     [1:0] fine, [5:4] mid, [9:8] coarse
 0x054   MARGIN             RW     [9:0]
+0x060   MEMTEST            CMD    write [0] START; read [0] BUSY, [1] DONE,
+                                  [2] REFUSED, [11:8] FAIL
 0x100   KNOTS              RW     curve n = 3 * class + band at 0x100 + 0x10 * n,
                                   three words each: word 0 holds knots 0 to 3,
                                   word 1 knots 4 to 7 (byte j holds knot
                                   4 * word + j), word 2 [7:0] holds knot 8
 ======= ================== ====== ====================================================
+
+``CMD`` marks a command register: a write acts at once and is not stored, and
+a read returns status. Version 0x01 of the ID is release 1.1, which has no
+``MEMTEST`` register (0x060 unmapped).
 
 Classes are flat (0), texture (1) and edge (2). Bands are fine (0), mid (1)
 and coarse (2). The knot words run from 0x100 to 0x188, and offset 0x10 * n +
@@ -255,6 +272,7 @@ register            reset value  meaning
 =================== ============ ==================================================
 CTRL                0x00000000
 STATUS              0x00000000
+MEMTEST             0x00000000
 WIDTH               1920
 HEIGHT              1200
 FINE_V              0x00001020   c = 32, 16 (1 2 1) / 4
@@ -279,6 +297,48 @@ KNOTS, edge         0x30303030   every knot 48 (0.75); word 2 0x00000030
 (c = 20, 15, 6, 1) for 7 rows and 0x04080C0E (c = 14, 12, 8, 4, with c4 in
 ``COARSE_V_HIGH``) for 9 rows. Every vertical set sums to 64.
 
+Memory self-test
+----------------
+
+The self-test writes and reads every bit of the four line-buffer SRAMs through
+their test ports and reports a fault per SRAM. It is meant for production test
+and for the camera's power-on self-test, between frames.
+
+===== ======== ====== ===============================================================
+bit   name     access meaning
+===== ======== ====== ===============================================================
+0     START    W      write 1 to start a test
+0     BUSY     R      a test is running
+1     DONE     R      the last accepted test has completed
+2     REFUSED  R      a START was refused since the last accepted START
+11:8  FAIL     R      bit n is set when line buffer n read a wrong value; final once
+                      DONE is 1
+===== ======== ====== ===============================================================
+
+A write of 1 to bit 0 with ``WSTRB[0]`` set is a START. It acts at once and does
+not wait for a start of frame. Other bits and other byte lanes of the write are
+ignored, and a write of 0 has no effect. The response is always OKAY.
+
+START is accepted on the ``pix_clk`` edge at which it reaches the pixel domain,
+if no test is running and the stream is quiet on that edge: no frame in the
+pipeline, the output FIFO empty, no beat held in the input register (a waiting
+start-of-frame beat included) and no beat accepted on that edge. On that edge
+BUSY is set and DONE, REFUSED and FAIL are cleared. Otherwise START is refused:
+REFUSED is set, nothing else changes, and a running test goes on.
+
+A test takes exactly 11,268 ``pix_clk`` cycles from the edge that accepts START
+to the edge that clears BUSY and sets DONE, about 90.1 us at 125 MHz. FAIL bits
+may set while the test runs and hold the final result once DONE reads 1. A read
+never returns BUSY and DONE both set. DONE, REFUSED and FAIL hold until the
+next accepted START or a ``pix_rst_n`` pulse.
+
+While BUSY is set, and from the edge that accepts START, ``s_axis_tready`` is
+low. ``m_axis_tvalid`` stays low because the output FIFO is empty and gets
+nothing, so a pixel that was offered is never withdrawn. The test overwrites
+the line buffers. This does not affect the next frame, which starts from its
+first line. Software starts a test between frames, polls ``MEMTEST`` until
+DONE is 1, and then sends the next frame.
+
 Resets
 ------
 
@@ -299,3 +359,9 @@ cycles after its release, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
 rises. The pixel path runs on with its active set. A frame that starts while
 ``cfg_rst_n`` is asserted runs with either the complete previous set or the
 complete reset values.
+
+A ``pix_rst_n`` pulse stops a running self-test and clears ``MEMTEST``. A
+START written while ``pix_rst_n`` or the clear after its release is asserted
+has no effect, and a START in the first cycle after that is accepted as usual.
+A ``cfg_rst_n`` pulse alone does not stop a test or change ``MEMTEST``, and a
+read after it returns the test's status.

@@ -289,6 +289,101 @@ placement. No chain mixes clocks or ends on a synchronizer's first stage. The
 SRAMs are outside the chains. Shift runs at 25 MHz with ``scan_en`` and
 ``test_mode`` high.
 
+Memory self-test
+----------------
+
+Release 1.2 tests the four line-buffer SRAMs through their test ports. One
+engine, ``shp_memory_test`` on ``pix_clk``, drives every macro in parallel and
+keeps a FAIL bit for each. Software starts it through ``MEMTEST`` (Hoverla-SHP
+interface specification, section Memory self-test), between frames. It is
+added to release 1.1's routed layout as a functional ECO (section Memory
+self-test ECO below).
+
+The algorithm is March C-, run with a solid background and then with a
+checkerboard, followed by one pass over the bit mask. For a logical value d at
+address a, bit i of the word is d with the solid background and
+d xor a[0] xor i[0] with the checkerboard, so neighbouring bits and
+neighbouring words differ. Each background takes the elements below, with
+N = 512 words, "up" from address 0 and "down" from address 511:
+
+======= ========= ========================= ===========
+element order     operations per address    operations
+======= ========= ========================= ===========
+M0      up        write 0                   N
+M1      up        read 0, write 1           2N
+M2      up        read 1, write 0           2N
+M3      down      read 0, write 1           2N
+M4      down      read 1, write 0           2N
+M5      up        read 0                    N
+======= ========= ========================= ===========
+
+The mask pass M6 follows the checkerboard's M5, which leaves checkerboard 0 in
+the array. It runs up, and at each address writes 1 with the mask enabling only
+the bits whose index has the parity of the address, then reads. The enabled
+bits become 1 and the masked bits already hold 1, so every word must read all
+ones, and a bit that ignores its mask reads 0. M6 takes 2N operations.
+
+There is one operation per cycle, 22N = 11,264 in all. The engine raises
+``A_BIST_EN`` one edge after the edge that accepts START, presents the first
+operation one edge later, drops ``A_BIST_MEN`` one edge after the last
+operation and ``A_BIST_EN`` one edge after that. The last read's result reaches
+FAIL on the next edge, where BUSY falls and DONE rises, 11,268 cycles after
+START was accepted. ``A_BIST_DIN`` and ``A_BIST_BM`` carry one value for the
+even bits and one for the odd bits, so each is two nets wide at the engine.
+
+Every read is compared where the data already is:
+
+* Bits 59:0 are compared after the existing read register of ``shp_sram``.
+  The register's gate opens for a test read as for a functional read, since its
+  enable is now a functional read or a test read one cycle earlier, so the SRAM
+  read path, the tightest designed path, gets no new cell. The compare is made
+  beside the read register and gives one mismatch bit per SRAM to the engine.
+* Bits 63:60 carry no function and no load in release 1.1. Each macro gets four
+  compare registers of its own for them, clocked by the same read gate beside
+  ``A_DOUT`` (design review E4).
+
+The engine sends the expected even and odd values two cycles after each read,
+aligned with the read register. Each FAIL bit is sticky for the test.
+
+``A_BIST_CLK`` joins the net of ``A_CLK`` at each macro, so the test uses the
+SRAM's own clock branch and its 0.3 ns lead. ``A_BIST_EN`` selects clock,
+enables, address and data inside the macro, but the Liberty model gives it no
+setup or hold arc, so no timing check sees it. It therefore changes only on an
+edge where ``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before and in the
+cycle after (design review E5). A ``pix_rst_n`` pulse ends a test by the same
+sequence, because the engine takes the synchronous pixel clear, never the
+asynchronous reset. The memory model of the testbench asserts the rule on every
+macro in every run.
+
+The engine's registers, the ``MEMTEST`` status among them, sit behind one clock
+gate, which is open while a test runs, while a START is being decided and while
+the pixel clear is asserted, so that a ``pix_rst_n`` pulse after a test clears
+DONE and FAIL (design review E3). The engine has no ungated register, so the
+clock balance between the domains keeps its senders. Its registers are scan
+flip-flops in the ``pix_clk`` chains. With ``scan_en`` high, ``A_MEN`` and
+``A_BIST_MEN`` are held low at every macro, so a shift never writes an SRAM.
+
+The test ports have the functional ports' Liberty constraints, and the same
+clock, so the engine's outputs need the hold delay that the functional inputs
+have:
+
+============================ ============= ============= =============
+pin (macro Liberty)          slow setup    slow hold     fast hold
+============================ ============= ============= =============
+``A_BIST_ADDR``              -0.74 ns      0.85 ns       0.34 ns
+``A_BIST_DIN``, ``A_BIST_BM`` -0.94 ns      1.05 ns       0.41 ns
+``A_BIST_MEN``, ``_WEN``     0.32 ns       0.38 ns       0.18 ns
+``A_BIST_REN``               -0.08 ns      0.41 ns       0.19 ns
+``A_BIST_EN``                none          none          none
+============================ ============= ============= =============
+
+The figures are at the smallest table slews. Against the SRAM's 0.3 ns lead
+and a clock-to-output of about 0.35 ns at the slow corner, ``A_BIST_DIN`` and
+``A_BIST_BM`` need about 0.45 ns of delay beyond their wires, which hold repair
+adds on the new nets. Setup has over 6 ns of slack on every test input. The
+compare path, from the read register through a 64-bit compare to the FAIL
+register, has a whole cycle.
+
 Size
 ----
 
