@@ -189,8 +189,9 @@ the same ``pix_clk`` edge
 read of ``MEMTEST`` on the edge at  the read returns BUSY 1 and DONE 0, with
 which DONE sets                     FAIL as far as the test has come; the next
                                     read returns DONE 1 and the final FAIL
-START while ``pix_rst_n`` or its    no effect, ``MEMTEST`` reads 0
-clear is asserted
+START while ``pix_rst_n`` or its    no lasting effect: ``MEMTEST`` reads 0 after
+clear is asserted                   the pulse, and any test that started is
+                                    stopped by the clear
 =================================== =============================================
 
 ``RDATA``, ``BRESP`` and ``RRESP`` keep their last value between transfers.
@@ -360,8 +361,11 @@ rises. The pixel path runs on with its active set. A frame that starts while
 ``cfg_rst_n`` is asserted runs with either the complete previous set or the
 complete reset values.
 
-A ``pix_rst_n`` pulse stops a running self-test and clears ``MEMTEST``. A
+A ``pix_rst_n`` pulse stops a running self-test and clears ``MEMTEST``. Like
+``STATUS``, ``MEMTEST`` takes the synchronous pixel clear, so a read in the
+first two ``pix_clk`` cycles of the pulse may still return the old value. A
 START written while ``pix_rst_n`` or the clear after its release is asserted
-has no effect, and a START in the first cycle after that is accepted as usual.
+leaves nothing behind, and a START in the first cycle after the clear is
+accepted as usual.
 A ``cfg_rst_n`` pulse alone does not stop a test or change ``MEMTEST``, and a
 read after it returns the test's status.
