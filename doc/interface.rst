@@ -186,12 +186,12 @@ START while a self-test runs        the test runs on unchanged and REFUSED is
                                     set
 START and a TUSER beat accepted on  START is refused, the frame starts
 the same ``pix_clk`` edge
-read of ``MEMTEST`` on the edge at  the read returns BUSY 1 and DONE 0, with
-which DONE sets                     FAIL as far as the test has come; the next
-                                    read returns DONE 1 and the final FAIL
-START while ``pix_rst_n`` or its    no lasting effect: ``MEMTEST`` reads 0 after
-clear is asserted                   the pulse, and any test that started is
-                                    stopped by the clear
+read of ``MEMTEST`` as DONE sets    the read returns either BUSY 1 and DONE 0,
+                                    with FAIL as far as the test has come, or
+                                    DONE 1 with the final FAIL, never a mix
+START while ``pix_rst_n`` is        no lasting effect: ``MEMTEST`` reads 0 after
+asserted or within 5 ``pix_clk``    the pulse, and any test that started is
+cycles of its release               stopped by the clear
 =================================== =============================================
 
 ``RDATA``, ``BRESP`` and ``RRESP`` keep their last value between transfers.
@@ -328,7 +328,9 @@ BUSY is set and DONE, REFUSED and FAIL are cleared. Otherwise START is refused:
 REFUSED is set, nothing else changes, and a running test goes on.
 
 A test takes exactly 11,268 ``pix_clk`` cycles from the edge that accepts START
-to the edge that clears BUSY and sets DONE, about 90.1 us at 125 MHz. FAIL bits
+to the edge that clears BUSY and sets DONE, about 90.1 us at 125 MHz. Because
+START reaches the pixel domain one ``pix_clk`` cycle after a ``cfg_clk`` edge,
+DONE sets between two ``cfg_clk`` edges. FAIL bits
 may set while the test runs and hold the final result once DONE reads 1. A read
 never returns BUSY and DONE both set. DONE, REFUSED and FAIL hold until the
 next accepted START or a ``pix_rst_n`` pulse.
@@ -364,8 +366,8 @@ complete reset values.
 A ``pix_rst_n`` pulse stops a running self-test and clears ``MEMTEST``. Like
 ``STATUS``, ``MEMTEST`` takes the synchronous pixel clear, so a read in the
 first two ``pix_clk`` cycles of the pulse may still return the old value. A
-START written while ``pix_rst_n`` or the clear after its release is asserted
-leaves nothing behind, and a START in the first cycle after the clear is
-accepted as usual.
+START that reaches the pixel domain while ``pix_rst_n`` is asserted, or within
+5 ``pix_clk`` cycles of its release while the clear is still asserted, leaves
+nothing behind. A START after that is accepted as usual.
 A ``cfg_rst_n`` pulse alone does not stop a test or change ``MEMTEST``, and a
 read after it returns the test's status.

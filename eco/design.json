@@ -52,6 +52,7 @@
   "bench": {
     "top": "hoverla_shp_tb",
     "files": [
+      "build/eco/src/tb/shp_sram_faults.sv",
       "build/eco/src/tb/hoverla_shp_tb.sv"
     ],
     "inc": [],
