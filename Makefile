@@ -16,11 +16,13 @@ INSERTION_TARGETS = LIMIT_NS=2.66
 TYP_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: ci model-test bench function early gated-flops reset-x checks-selftest \
-	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest views-check stage-checks
+	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest views-check stage-checks \
+	signoff-1-1 checks-1-1 signoff-memtest checks-memtest
 
 GATED_FLOPS = DATABASE=$(FLOW_PLACED) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl
 
 include flow/flow.mk
+include flow/eco.mk
 
 # reference model and generated cases
 model-test:
@@ -57,48 +59,80 @@ current-density: place
 scan-shift: place
 	scripts/scan_shift.sh $(FLOW_PLACED) $(FLOW_REPORTS)/scan_chains.rpt $(CHECKS)/scan_shift
 
-ci: model-test function place flow-check flow-selftest early gated-flops reset-x insertion-delay current-density scan-shift idle-power checks-selftest
+ci: model-test function place flow-check flow-selftest early gated-flops reset-x insertion-delay current-density scan-shift idle-power checks-selftest eco-bench
 
 # the whole sign-off on the final design, then the measurements that signoff does not make
 timing-check: final
 	$(SIGNOFF) run $(CONFIG) --only timing -j $(SIGNOFF_CORES) --out build/signoff/timing_check
 
-signoff: final handoff
-	@rc=0; mkdir -p $(CHECKS); \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || rc=1; \
-	$(INSERTION_TARGETS) DATABASE=$(FINAL_ODB) SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+# own measurements on a final database: $(1) results folder, $(2) sign-off folder, $(3) checks folder, $(4) scan
+# chain report, $(5) hand-off folder, $(6) root of the sources whose testbenches the simulations take
+define final_checks
+	@rc=0; mkdir -p $(3); \
+	$(INSERTION_TARGETS) DATABASE=$(1)/6_final.odb SPEF_SLOW=$(2)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(2)/parasitics/fast_1p32V_m40C.spef \
 	  openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl || rc=1; \
-	$(IDLE_TARGETS) SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v \
-	  $(CHECKS)/idle_power_final || rc=1; \
-	python3 scripts/current_density.py --database $(FINAL_ODB) $(SIGNOFF_OUT)/ir/*.current.csv --out $(CHECKS)/current_density_final || rc=1; \
-	scripts/scan_shift.sh $(FINAL_ODB) $(FLOW_REPORTS)/scan_chains.rpt $(CHECKS)/scan_shift_final || rc=1; \
-	DATABASE=$(FINAL_ODB) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl || rc=1; \
-	scripts/reset_x_check.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/reset_x_final || rc=1; \
+	(cd $(6) && $(IDLE_TARGETS) SPEF=$(abspath $(2))/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh \
+	  $(abspath $(1))/6_final.v $(abspath $(3))/idle_power_final) || rc=1; \
+	python3 scripts/current_density.py --database $(1)/6_final.odb $(2)/ir/*.current.csv --out $(3)/current_density_final \
+	  || rc=1; \
+	(cd $(6) && scripts/scan_shift.sh $(abspath $(1))/6_final.odb $(abspath $(4)) $(abspath $(3))/scan_shift_final) || rc=1; \
+	DATABASE=$(1)/6_final.odb LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl || rc=1; \
+	(cd $(6) && scripts/reset_x_check.sh $(abspath $(1))/6_final.v $(abspath $(3))/reset_x_final) || rc=1; \
 	tclsh scripts/check_floorplan.tcl $(FLOW_PLACED) flow/config.mk || rc=1; \
 	for mode in func shift; do \
 	  for spef in slow_1p08V_125C fast_1p32V_m40C; do \
-	    log=$(CHECKS)/clock_slew_$${mode}_$${spef%%_*}.log; \
-	    DATABASE=$(FINAL_ODB) MODE=$$mode CORNER=$${spef%%_*} SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef \
+	    log=$(3)/clock_slew_$${mode}_$${spef%%_*}.log; \
+	    DATABASE=$(1)/6_final.odb MODE=$$mode CORNER=$${spef%%_*} SPEF=$(2)/parasitics/$$spef.spef \
 	      openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl > $$log 2>&1 || rc=1; \
 	    grep "^worst\|^  \|^PASS\|^FAIL" $$log; grep -q "^PASS clock_slew" $$log || rc=1; \
 	  done; \
 	done; \
-	python3 scripts/check_views.py $(HANDOFF_DIR) $(FINAL_ODB) --signoff-parasitics $(SIGNOFF_OUT)/parasitics \
-	  > $(CHECKS)/check_views.txt 2>&1 || rc=1; \
-	grep "^FAIL\|^PASS" $(CHECKS)/check_views.txt; grep -q "^PASS check_views" $(CHECKS)/check_views.txt || rc=1; \
-	NETLIST=$(FLOW_RESULTS)/6_final.v SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  sta -no_init -no_splash -threads 2 -exit scripts/report_loops.tcl > $(CHECKS)/loops.rpt 2>&1 || rc=1; \
-	grep -A3 "^== \|slack" $(CHECKS)/loops.rpt | grep "^==\|slack" || rc=1; \
+	python3 scripts/check_views.py $(5) $(1)/6_final.odb --signoff-parasitics $(2)/parasitics \
+	  > $(3)/check_views.txt 2>&1 || rc=1; \
+	grep "^FAIL\|^PASS" $(3)/check_views.txt; grep -q "^PASS check_views" $(3)/check_views.txt || rc=1; \
+	NETLIST=$(1)/6_final.v SPEF=$(2)/parasitics/slow_1p08V_125C.spef \
+	  sta -no_init -no_splash -threads 2 -exit scripts/report_loops.tcl > $(3)/loops.rpt 2>&1 || rc=1; \
+	grep -A3 "^== \|slack" $(3)/loops.rpt | grep "^==\|slack" || rc=1; \
+	exit $$rc
+endef
+
+# release 1.1: its sign-off and own measurements; the release 1.1 views go to their own folder
+HANDOFF_DIR = build/handoff_1_1
+signoff-1-1: final $(FLOW_STAMPS)/handoff.done
+	@rc=0; mkdir -p $(CHECKS); \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || rc=1; \
+	$(MAKE) --no-print-directory checks-1-1 || rc=1; \
 	$(MAKE) --no-print-directory built-selftest || rc=1; \
 	exit $$rc
 
+checks-1-1:
+	$(call final_checks,$(FLOW_RESULTS),$(SIGNOFF_OUT),$(CHECKS),$(FLOW_REPORTS)/scan_chains.rpt,$(HANDOFF_DIR),.)
+
+# release 1.2: the memory self-test ECO, its sign-off and the same measurements on its database, with the patched
+# testbenches
+signoff-memtest: eco-final eco-handoff
+	@rc=0; mkdir -p $(ECO_CHECKS); \
+	$(MAKE) --no-print-directory eco-frozen-check || rc=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || rc=1; \
+	$(MAKE) --no-print-directory checks-memtest || rc=1; \
+	exit $$rc
+
+checks-memtest:
+	$(call final_checks,$(ECO_RESULTS),$(ECO_SIGNOFF_OUT),$(ECO_CHECKS),$(ECO_REPORTS)/scan_chains.rpt,$(ECO_HANDOFF_DIR),$(ECO_SOURCES))
+
+signoff:
+	@rc=0; \
+	$(MAKE) --no-print-directory signoff-1-1 || rc=1; \
+	$(MAKE) --no-print-directory signoff-memtest || rc=1; \
+	exit $$rc
+
 # the hand-off views against the final database
-views-check: handoff
+views-check: $(FLOW_STAMPS)/handoff.done
 	python3 scripts/check_views.py $(HANDOFF_DIR) $(FINAL_ODB)
 
 # the checks that judge a built clock tree must reject their bad inputs on the final database
-built-selftest: final handoff
+built-selftest: final $(FLOW_STAMPS)/handoff.done
 	@$(foreach case,$(wildcard tests/cases/insertion_delay_built/*.sdc),$(call expect_failure,$(case),SDC=$(case) DATABASE=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl))
 	@$(foreach case,$(wildcard tests/cases/clock_slew/*.tcl),$(call expect_failure,$(case),EDIT=$(case) DATABASE=$(FINAL_ODB) \
 		SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl))

@@ -689,3 +689,55 @@ Changes after the freeze:
   a keep attribute, so that every select net stays beside its multiplexers.
   Behaviour is unchanged: the bench passes all twelve runs and the mutant
   figures are the same.
+* Release 1.2 adds the memory self-test as an ECO (section Memory self-test
+  ECO). The frozen RTL is not edited: the change is a patch, eco/rtl.patch,
+  that make applies to a copy under build/eco/src.
+
+Memory self-test ECO
+--------------------
+
+Release 1.1's views were in chip integration when the self-test was added, so
+it is added to release 1.1's routed database without moving a port, a pin, the
+outline, the grid or any cell that stays. ``make`` still builds release 1.1
+first, from the frozen sources, and the ECO then works on its final database
+(flow/eco.mk). Each stage saves a database and runs again only when the
+content of its inputs changes.
+
+=========== ======================= ===============================================
+stage       script                  work
+=========== ======================= ===============================================
+sources     flow/eco.mk             copy of rtl/, tb/, scripts/ and tests/cases/
+                                    with eco/rtl.patch and eco/tb.patch applied
+synth       flow/eco.mk             the patched RTL through release 1.1's synthesis
+insert      flow/eco_insert.tcl,    changed endpoints found, their cones copied in
+            flow/eco_netlist.py     by name, dead cells swept, new flip-flops made
+                                    scan flip-flops
+place       flow/eco_place.tcl      new cells legalised with every release 1.1 cell
+                                    locked
+scan        flow/eco_scan.tcl       new scan flip-flops stitched into the nearest
+                                    ``pix_clk`` chains
+clock       flow/eco_clock.tcl      the engine's gate joined to a leaf of the gate
+                                    trees, buffers below it
+route       flow/eco_route.tcl      SRAM diodes, repair, incremental routing,
+                                    repair on extracted parasitics, antennas, fill
+final       ORFS final report, GDS  6_final.odb, .v, .def, .gds of the ECO
+=========== ======================= ===============================================
+
+An endpoint (a register's data or reset pin, a clock gate's enable, a macro
+input or an output port) has changed when its fan-in cone in the patched
+netlist differs from the one in release 1.1's synthesized netlist. Registers,
+gates and macros are matched by name. Cones that differ in structure are then
+proved equal or not with ABC, so that a cone that synthesis merely rebuilt keeps
+its release 1.1 cells. A cone that cannot be proved in time counts as changed.
+Each changed cone is copied whole from the patched netlist and joined to the
+existing drivers of its start points. Cells of release 1.1 whose outputs no
+longer reach a load are removed, and the ECO's report lists each with its
+reason: gates of replaced cones, buffers on dead nets and the tie cells that
+held the SRAM test inputs (design review E2).
+
+Repair in the ECO may change only what the ECO added. Every other cell and net
+is held with dont_touch, so the paths of release 1.1 keep their margins, and the
+stage stops if any release 1.1 cell changes master or place. The test inputs
+of the SRAMs get their diodes as the functional inputs did in release 1.1, and
+their hold delay from the repair at both corners, first on placement estimates
+and then on extracted parasitics scaled per corner as sign-off scales them.
