@@ -271,13 +271,33 @@ capture cycle. ``scan_out[i]`` is gated by ``scan_en`` and is 0 in
 functional operation. In ``test_mode`` every clock gate is opened by
 ``scan_en``, and the reset synchronizer outputs follow the reset pins.
 
-The SRAMs are outside the chains, and their BIST ports are tied inactive
-inside the block, so the block has no test of its own for them. The chip
-can reach them only through the stream: the line buffers hold every pixel of
-a line and read it back one line later, so frames whose output is compared
-with the reference model's exercise the SRAM bits that hold pixels. How many
-of the cells such a test reaches was not measured, and the chip's test plan
-must cover the memories.
+The SRAMs are outside the chains. With ``scan_en`` high the block holds
+every SRAM's ``A_MEN`` and ``A_BIST_MEN`` low, so a shift never writes an SRAM
+(release 1.1 wrote them during a shift, which was harmless there).
+
+Release 1.2 tests the four line-buffer SRAMs itself, through their test ports,
+for production test and for the camera's power-on self-test. The test is
+started over the register bus and needs no test pin:
+
+#. Stop the stream: finish the frame, let the output FIFO drain and offer no
+   new beat. A START is refused (``MEMTEST.REFUSED``) while a frame is in the
+   pipeline, a pixel waits in the output FIFO or a start-of-frame beat waits.
+#. Write 1 to ``MEMTEST`` bit 0 (START).
+#. Poll ``MEMTEST`` until DONE (bit 1) is 1. The test takes 11,268
+   ``pix_clk`` cycles, 90.1 us at 125 MHz, during which ``s_axis_tready`` is
+   low and the stream must wait.
+#. Read FAIL (bits 11:8). Bit n set means that line buffer n read a wrong
+   value. A set bit is a failing part.
+
+The test runs March C- with a solid and a checkerboard background and a pass
+over the bit mask, on all 64 bits of every word (Hoverla-SHP specification,
+section Memory self-test). It finds stuck, transition and address faults and
+coupling between neighbouring bits and words, and a bit that ignores its
+mask. It does not test retention, it runs only at the block's own 125 MHz,
+and it reaches the SRAMs through their test ports, so the functional address
+and data inputs are exercised only by the pixel stream. The line buffers'
+contents are lost, which the next frame does not notice because it starts from
+its first line. A ``pix_rst_n`` pulse stops a test and clears ``MEMTEST``.
 
 Density and fill
 ----------------

@@ -78,19 +78,28 @@ $(ECO_STAMPS)/clock.done: $(ECO_STAMPS)/clock.hash $(ECO_STAMPS)/scan.done
 	cp $< $@
 
 $(ECO_STAMPS)/route.hash: flow-force
-	$(call eco_hash,route,flow/eco_route.tcl flow/routing_layers.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_STAMPS)/clock.hash)
+	$(call eco_hash,route,flow/eco_route.tcl flow/eco_procs.tcl flow/routing_layers.tcl,$(ECO_RESULTS)/eco_5_route.odb,$(ECO_STAMPS)/clock.hash)
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/clock.done
-	rm -f $(ECO_RESULTS)/eco_5_* $(ECO_RESULTS)/6_* $(ECO_STAMPS)/final.done
+	rm -f $(ECO_RESULTS)/eco_5_* $(ECO_RESULTS)/6_* $(ECO_STAMPS)/repair.done
 	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_5_route > /dev/null \
 		|| { tail -n 20 $(ECO_LOGS)/eco_5_route.log; exit 1; }
 	cp $< $@
 
+$(ECO_STAMPS)/repair.hash: flow-force
+	$(call eco_hash,repair,flow/eco_repair.tcl flow/eco_procs.tcl flow/routing_layers.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_STAMPS)/route.hash)
+
+$(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.hash $(ECO_STAMPS)/route.done
+	rm -f $(ECO_RESULTS)/eco_6_* $(ECO_RESULTS)/6_* $(ECO_STAMPS)/final.done
+	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_6_repair > /dev/null \
+		|| { tail -n 20 $(ECO_LOGS)/eco_6_repair.log; exit 1; }
+	cp $< $@
+
 # the ORFS final report and GDS, with release 1.1's constraints
 $(ECO_STAMPS)/final.hash: flow-force
-	$(call eco_hash,final,flow/backend.mk,$(ECO_RESULTS)/6_final.gds,$(ECO_STAMPS)/route.hash)
+	$(call eco_hash,final,flow/backend.mk,$(ECO_RESULTS)/6_final.gds,$(ECO_STAMPS)/repair.hash)
 
-$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/route.done
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/repair.done
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
@@ -101,10 +110,11 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/route.done
 		openroad -exit -no_init -no_splash flow/image.tcl
 	cp $< $@
 
-.PHONY: eco-place eco-clock eco-route eco-final
+.PHONY: eco-place eco-clock eco-route eco-repair eco-final
 eco-place: $(ECO_STAMPS)/place.done
 eco-clock: $(ECO_STAMPS)/clock.done
 eco-route: $(ECO_STAMPS)/route.done
+eco-repair: $(ECO_STAMPS)/repair.done
 eco-final: $(ECO_STAMPS)/final.done
 
 # the patched netlist's changed cones in release 1.1's final database
