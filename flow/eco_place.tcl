@@ -52,7 +52,7 @@ utl::info FLW 1022 "engine placed around ([ord::dbu_to_microns $engine_x], [ord:
 
 # The engine's registers start in the channel, every other new cell at the mean of the placed cells that it
 # connects to, so that the engine's start decision stays between the register bus and the input stage, whose ready
-# it holds. Three passes let cells that connect only to new cells follow their neighbours.
+# it holds. Six passes let cells that connect only to new cells follow their neighbours.
 proc ::placed_mean {inst added} {
   set x 0
   set y 0
@@ -65,9 +65,11 @@ proc ::placed_mean {inst added} {
     if {[llength [$net getITerms]] > 40} {
       continue
     }
+    # An SRAM pin does not pull: the engine's address and data nets reach all four SRAMs, and cells that followed
+    # those pins scattered the engine's counter logic across the array (-11.5 ns of setup in the first ECO route).
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} {
+      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE" || [[$peer getMaster] isBlock]} {
         continue
       }
       lassign [$peer getLocation] peer_x peer_y
@@ -91,7 +93,7 @@ dict for {name inst} $added {
     $inst setPlacementStatus PLACED
   }
 }
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   dict for {name inst} $added {
     if {[engine_register $name $inst]} {
       continue
