@@ -358,8 +358,12 @@ macro in every run.
 The engine's registers, the ``MEMTEST`` status among them, sit behind one clock
 gate, which is open while a test runs, while a START is being decided and while
 the pixel clear is asserted, so that a ``pix_rst_n`` pulse after a test clears
-DONE and FAIL (design review E3). The engine has no ungated register, so the
-clock balance between the domains keeps its senders. Its registers are scan
+DONE and FAIL (design review E3). The engine has no ungated register. Its
+seven status registers send to ``cfg_clk`` through the bus read data, and sit
+on the engine's gated tree about 0.6 ns before the ``cfg_clk`` registers that
+read them, so the ECO gives them delay cells of their own against the mean of
+those readers, as release 1.1's four status registers have (section Clock
+tree), and the clock balance is measured again on the ECO's database. Its registers are scan
 flip-flops in the ``pix_clk`` chains. With ``scan_en`` high, ``A_MEN`` and
 ``A_BIST_MEN`` are held low at every macro, so a shift never writes an SRAM.
 
@@ -735,9 +739,20 @@ longer reach a load are removed, and the ECO's report lists each with its
 reason: gates of replaced cones, buffers on dead nets and the tie cells that
 held the SRAM test inputs (design review E2).
 
-Repair in the ECO may change only what the ECO added. Every other cell and net
-is held with dont_touch, so the paths of release 1.1 keep their margins, and the
-stage stops if any release 1.1 cell changes master or place. The test inputs
-of the SRAMs get their diodes as the functional inputs did in release 1.1, and
-their hold delay from the repair at both corners, first on placement estimates
-and then on extracted parasitics scaled per corner as sign-off scales them.
+New cells start at the mean of the placed cells that they connect to, SRAM
+pins left out, and the engine's registers in the middle channel between the
+SRAM rows, and are then legalised with every release 1.1 cell locked. The test
+inputs of the SRAMs get their diodes as the functional inputs did in release
+1.1. Slew, capacitance and fanout are repaired on the ECO's own nets only,
+first on placement estimates and then on extracted parasitics scaled per
+corner as sign-off scales them, with every other net and every release 1.1
+cell away from the changed cones held by dont_touch. The incremental global
+route reroutes only nets that change in its own session, so the route stage
+makes each touched net again, with its pins, type and rule, inside that
+session. The detailed router then also moves release 1.1 wires next to the new
+ones where the SRAM pin edges are crowded, so timing is repaired on every path
+after routing, with margins under release 1.1's worst slacks (setup 0.1 ns
+against +0.397 ns, hold 0.06 ns against +0.079 ns at the fast corner): a path
+that the router left alone is not changed, and one that it slowed or sped up
+gets buffers or sizes of its own. The stage reports every release 1.1 cell
+that the repair resized.

@@ -364,3 +364,66 @@ the repository root, for example::
 ``signoff run`` with ``--only bench`` builds and runs all twelve runs the same
 way. On the RTL at 8 ns, all twelve runs together take about 1.2 s of
 simulation and about 880 us of simulated time.
+
+Memory self-test bench
+----------------------
+
+Release 1.2's bench is the frozen bench with eco/tb.patch applied to its copy
+under build/eco/src, and the ECO's sign-off configuration runs it on the
+patched RTL and on both netlists. It keeps the twelve runs and their names
+and adds the self-test cases to them. The sensor and idle runs are unchanged,
+so power activity comes from the same workloads.
+
+=============== ==============================================================
+run             self-test cases
+=============== ==============================================================
+backpressure    START with 23 pixels in the output FIFO and ``m_axis_tready``
+                low is refused and the pixels leave unchanged (design review
+                E1); a START after the FIFO drains runs; a frame after it
+update          START and a TUSER beat accepted on the same edge, one edge
+                before and two edges before, all refused with the frame
+                exact; a frame offered during a test waits for it
+errors          faults in buffers 0 and 2, then 1 and 3, then 0 and 3
+                (FAIL 0101, 1010, 1001); START in mid-frame refused with DONE
+                and FAIL kept; the next START clears them
+pix_reset       a test cut by ``pix_rst_n`` with a read and a frame at the
+                release; a failing test, its gate closed, then a
+                ``pix_rst_n`` pulse, after which ``MEMTEST`` reads 0 (E3);
+                START during the reset and 0 to 7 clocks after it
+cfg_reset       a failing test with ``cfg_rst_n`` in mid-test, a read and a
+                START at the release, the test completes with its FAIL
+resets          each reset and both at 12 offsets into a START write
+edges           faults in bits 63:60 (FAIL 0110) and a frame after
+axi             ID 0x02, ``MEMTEST`` reset value, writes without START, START
+                with every bit written, START while BUSY, reads next to DONE
+=============== ==============================================================
+
+Every complete test is checked for its length (11,268 clocks from the
+accepting edge to DONE, printed as ``FIGURE memtest_cycles``), 5,632 reads and
+5,632 writes at each SRAM, the quiet edge on each side of the test port's use,
+no functional access while ``A_BIST_EN`` is high, and polled reads that never
+show BUSY and DONE together or a FAIL bit of a clean buffer.
+
+Faults are injected by the bench's memory model (tb/shp_sram_model.sv in the
+patched copy), which wraps the kit's behavioural SRAM core and reads its fault
+settings from a package that the bench writes (tb/shp_sram_faults.sv). The
+kit's files are neither copied nor edited. Each buffer can hold one fault at
+one word and bit. The model computes the faulty word and gives it to the core
+as a whole-word write, so the core's read and write paths are the kit's:
+
+================ ================================================================
+fault            behaviour
+================ ================================================================
+stuck at 0 or 1  every write leaves the bit at that value
+transition       a write that would take the bit from 0 to 1 leaves it at 0
+two addresses    every access to the second address reaches the first word
+coupling         a write that raises bit b also sets bit b+1
+mask             the bit is written even when its mask bit is 0
+================ ================================================================
+
+The model also asserts the ``A_BIST_EN`` rule (design review E5) on every
+macro in every run, once the first reset has ended. Faults act on writes only,
+so a stuck cell shows its old content until it is first written, and an
+address fault acts in one direction. The project's scan shift script runs the
+patched scan bench from the patched copy, which also checks that a shift
+leaves every SRAM word unchanged and no memory enable rises.

@@ -87,7 +87,7 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/clock.done
 	cp $< $@
 
 $(ECO_STAMPS)/repair.hash: flow-force
-	$(call eco_hash,repair,flow/eco_repair.tcl flow/eco_procs.tcl flow/routing_layers.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_STAMPS)/route.hash)
+	$(call eco_hash,repair,flow/eco_repair.tcl flow/eco_procs.tcl flow/clock_offsets.tcl flow/routing_layers.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_STAMPS)/route.hash)
 
 $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.hash $(ECO_STAMPS)/route.done
 	rm -f $(ECO_RESULTS)/eco_6_* $(ECO_RESULTS)/6_* $(ECO_STAMPS)/final.done

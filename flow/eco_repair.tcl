@@ -8,6 +8,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 set block [ord::get_db_block]
+set ::offset_parasitics {}
+source $::env(FLOW_SCRIPTS)/clock_offsets.tcl
 
 # Metal5 over the SRAMs carries the supply straps every 18.9 um, and the SRAMs block Metal1 to Metal4, so a net
 # routed across an SRAM must jog across the straps on Metal5. The global route gets no Metal5 capacity over an
@@ -52,6 +54,28 @@ set ::resized {}
 proc ::repair_round {block round added touched} {
   extract_corners eco_5_repair_$round
   set before [cell_states $block]
+
+  # The engine's status registers send to cfg_clk like release 1.1's four status registers, but sit on the engine's
+  # gated tree, about 0.6 ns before the cfg_clk registers that read them. In the first round they get delay cells
+  # of their own in front of them, from release 1.1's clock offset procedures, against the same target. Release
+  # 1.1's own offset groups are left as they are.
+  if {$round == 1} {
+    foreach group [clock_offset_groups] {
+      lassign $group name pins target
+      if {![string match status* $name]} {
+        continue
+      }
+      set new 1
+      foreach pin $pins {
+        if {![dict exists $added [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+          set new 0
+        }
+      }
+      if {$new} {
+        set_clock_offset memtest_$name $pins $target
+      }
+    }
+  }
   hold_release_1_1 $block $added $touched 1
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   hold_release_1_1 $block $added $touched 0
