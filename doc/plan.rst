@@ -388,6 +388,16 @@ adds on the new nets. Setup has over 6 ns of slack on every test input. The
 compare path, from the read register through a 64-bit compare to the FAIL
 register, has a whole cycle.
 
+Every new register is behind a gate: the engine's 29 behind its own gate and
+the 16 compare registers behind the SRAM read gates. The gated share therefore
+goes from 5,299 of 5,476 clock pins to 5,344 of 5,521, 96.8% either way,
+against the 90% required. In idle both kinds of gate stay closed, so only the
+engine gate's clock pin on its leaf and the new cells' leakage are added, an
+estimate of about 10 uW against release 1.1's 4.065 mW (release 1.1's 40,000
+cells leak 11.6 uW). In the sustained workload the compare logic toggles with
+every functional read. scripts/idle_power.tcl measures both workloads on the
+ECO's final netlist with its sign-off parasitics.
+
 Size
 ----
 
