@@ -27,8 +27,15 @@ layout, and runs/signoff.csv holds that run's figures.
 which stays buildable as it was. Its figures are in the second column of
 section Release 1.1 below.
 
-Commits after `e723e71` change records and documents, and one comment in
-flow/route_repair.tcl; the flow's steps are those of the release.
+**Release 1.2, a memory self-test of the four line-buffer SRAMs, is in
+progress and not signed off.** It is added to release 1.1's routed database
+as a functional ECO (Hoverla-SHP specification, sections Memory self-test and
+Memory self-test ECO): the frozen RTL, testbench and flow stay as they are,
+eco/rtl.patch and eco/tb.patch are applied to a copy under build/eco/src, and
+flow/eco.mk runs the ECO's stages on release 1.1's final database. Its
+sign-off configuration is signoff/hoverla_shp_memtest.toml. Section Release
+1.2 gives what has been run and what is open. Release 1.1's figures below are
+unchanged by it: no file of the release 1.1 build changed.
 
 ## Targets and results
 
@@ -97,6 +104,45 @@ the release 1.1 targets. The earlier clean run of commit `13ba945`
 one net's transition and on the status registers' clock; the three commits
 after it, all in the route repair, are described in the release record.
 
+## Release 1.2
+
+Release 1.2 adds a memory self-test of the four line-buffer SRAMs, started
+through the register `MEMTEST` (0x060) between frames: March C- with a solid
+and a checkerboard background and a pass over the bit mask, 11,268 `pix_clk`
+cycles (90.1 us), a FAIL bit per SRAM (Hoverla-SHP interface specification,
+section Memory self-test). It comes as a functional ECO on release 1.1's
+routed database (record [ECO 1](runs/eco_1.rst)).
+
+Done and run:
+
+- specification, interface and design review rows E1 to E5;
+- eco/rtl.patch (new unit `shp_memory_test`, 29 registers behind one clock
+  gate) and eco/tb.patch (self-test cases in the twelve runs, a fault model
+  around the kit's behavioural SRAM core, the `A_BIST_EN` assertion);
+- the patched bench passes its twelve runs on the patched RTL (and in CI),
+  with coverage and mutants passing, and on the synthesized netlist from
+  three random starts and from all ones; each injected fault sets only its
+  own buffer's FAIL bit, and the test takes 11,268 cycles as specified;
+- the ECO flow (flow/eco.mk) from the patched synthesis to GDS, and the ECO's
+  sign-off configuration with a generated [frozen] table.
+
+Open, and not run on the ECO yet (record ECO 1, sections Route trials and
+What was not run):
+
+- no ECO database has reached the final stage, so the ECO's sign-off run, its
+  gate-level simulation, the own scripts on its database, the hand-off views
+  from it and the release run are still to come, and none of the release 1.2
+  targets (every release 1.1 row held, idle at most 11% and 4.5 mW, insertion
+  at most 2.66 ns, the LEF equal to release 1.1's) has a figure yet;
+- the detailed router moves release 1.1 wires next to the new ones at the
+  crowded SRAM pin edges: in the fourth ECO route this cost g_buffer[1]
+  `A_DIN[11]` 0.16 ns of fast hold (+0.140 to -0.022 ns) before repair, which
+  the specification's rule for the ECO (not to spend release 1.1's margins on
+  paths that it does not touch) does not allow. The repair now mends such
+  paths, but the cure is to hold the untouched wiring while the new nets are
+  routed, which was being tried in a scratch session at the end;
+- the fifth ECO route, with the engine's logic kept together, had FIFTH_STATE.
+
 ## Status
 
 Closed: specification, reference model, full-size RTL at `COARSE_ROWS` = 5
@@ -107,9 +153,11 @@ clock trunk with the plan's clock offsets (section Clock tree), routing, GDS,
 a diode at every input port that reaches a gate, the hand-off views with
 their agreement check, the integration notes, the idle power breakdown
 (section Idle power), the whole sign-off run, release 1.0 and release 1.1.
-The RTL and the testbench are frozen (section RTL freeze).
+The RTL and the testbench are frozen (section RTL freeze); release 1.2's
+changes to them are patches in eco/.
 
-Open: nothing. Nothing is on the pending list.
+Open: release 1.2 (section Release 1.2). signoff/pending lists it under the
+project's own keys; release 1.1's configuration has nothing pending.
 
 Not checked, or checked by hand only:
 
@@ -159,10 +207,13 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-test and the case check, the testbench with coverage
 and mutants, the flow through placement with its checks, `signoff run --early`
 on the placed database, the project's own measurements on the placed design,
-and each check against its bad inputs.
+each check against its bad inputs, and the patched testbench of release 1.2 on
+the patched RTL (`make eco-bench`).
 
-`make signoff` builds the routed design and the hand-off views from a clean
-checkout, runs the whole `signoff` and every own measurement on them (clock
+`make signoff` signs off release 1.1 and then release 1.2. For each it builds
+the routed design and the hand-off views from a clean checkout (for release
+1.2, release 1.1's database and then the ECO on it), runs the whole `signoff`
+of its configuration and every own measurement on them (clock
 insertion and balance, clock-path slew, idle power with its breakdown,
 current density, scan shift, gated flops, four-state reset, floorplan, loops
 and the agreement of the views with the design), and checks each of those
@@ -174,8 +225,14 @@ runs/signoff.csv, and `make signoff` holds the final design to the release
 1.1 targets. `make stage-checks STAGE=4_cts` (or `STAGE=5_1_grt`) runs the
 idle power and insertion delay scripts on a stage's netlist and estimated
 parasitics, to judge a clock tree before detailed routing. `signoff run signoff/hoverla_shp.toml --release` judges
-the same build against the release bars. `make handoff` writes
-the views into build/handoff/ (GDS, LEF with antenna figures, Liberty at
+the same build against the release bars. The ECO's stages run one by one as
+`make eco-sources`, `eco-synth`, `eco-insert`, `eco-place`, `eco-scan`,
+`eco-clock`, `eco-route`, `eco-repair` and `eco-final`, and `make eco-frozen`
+writes the [frozen] table of the ECO's configuration
+(signoff/hoverla_shp_memtest.frozen.toml) from the insert stage's list of
+removed cells. `make handoff` writes release 1.1's views into
+build/handoff_1_1/ and release 1.2's, from the ECO's database, into
+build/handoff/ (GDS, LEF with antenna figures, Liberty at
 slow and fast, netlist, SPEF at slow, fast and typical, SDC of both modes,
 the power report and a manifest), and `make views-check` compares them with
 the design. Other targets: `make synth`, `floorplan`, `place`, `cts`,
