@@ -13,7 +13,9 @@ ECO_SIGNOFF_OUT := build/signoff/hoverla_shp_memtest
 
 .PHONY: eco-sources eco-synth eco-bench
 
-# as stage_hash, for the ECO's own stages
+# as stage_hash, for the ECO's own stages. Each stage's hash takes the hash of the stage before, so its rule is
+# ordered after that one; without the order, make read a stale upstream hash in one run and a new one in the
+# next, and reran three stages that were up to date.
 define eco_hash
 	@mkdir -p $(ECO_STAMPS)
 	@test -e $(3) || rm -f $(ECO_STAMPS)/$(1).done
@@ -41,7 +43,7 @@ eco-sources: $(ECO_STAMPS)/sources.done
 # the patched RTL synthesized as release 1.1 was
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))' 2> /dev/null)
 
-$(ECO_STAMPS)/synth.hash: flow-force | $(ECO_STAMPS)/sources.done
+$(ECO_STAMPS)/synth.hash: flow-force | $(ECO_STAMPS)/sources.done $(FLOW_STAMPS)/synth.hash
 	$(call eco_hash,synth,$(ECO_RTL),$(ECO_RESULTS)/1_2_yosys.v,$(FLOW_STAMPS)/synth.hash)
 
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash | $(ECO_STAMPS)/sources.done
@@ -59,7 +61,7 @@ eco-bench: eco-sources
 # physical stages on the database with the new logic; each reads the database of the stage before
 ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
 
-$(ECO_STAMPS)/place.hash: flow-force
+$(ECO_STAMPS)/place.hash: flow-force | $(ECO_STAMPS)/insert.hash
 	$(call eco_hash,place,flow/eco_place.tcl,$(ECO_RESULTS)/eco_2_place.odb,$(ECO_STAMPS)/insert.hash)
 
 $(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.hash $(ECO_STAMPS)/insert.done
@@ -68,7 +70,7 @@ $(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.hash $(ECO_STAMPS)/insert.done
 		|| { tail -n 20 $(ECO_LOGS)/eco_2_place.log; exit 1; }
 	cp $< $@
 
-$(ECO_STAMPS)/clock.hash: flow-force
+$(ECO_STAMPS)/clock.hash: flow-force | $(ECO_STAMPS)/scan.hash
 	$(call eco_hash,clock,flow/eco_clock.tcl,$(ECO_RESULTS)/eco_4_clock.odb,$(ECO_STAMPS)/scan.hash)
 
 $(ECO_STAMPS)/clock.done: $(ECO_STAMPS)/clock.hash $(ECO_STAMPS)/scan.done
@@ -77,7 +79,7 @@ $(ECO_STAMPS)/clock.done: $(ECO_STAMPS)/clock.hash $(ECO_STAMPS)/scan.done
 		|| { tail -n 20 $(ECO_LOGS)/eco_4_clock.log; exit 1; }
 	cp $< $@
 
-$(ECO_STAMPS)/route.hash: flow-force
+$(ECO_STAMPS)/route.hash: flow-force | $(ECO_STAMPS)/clock.hash
 	$(call eco_hash,route,flow/eco_route.tcl flow/eco_procs.tcl flow/routing_layers.tcl,$(ECO_RESULTS)/eco_5_route.odb,$(ECO_STAMPS)/clock.hash)
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/clock.done
@@ -86,7 +88,7 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash $(ECO_STAMPS)/clock.done
 		|| { tail -n 20 $(ECO_LOGS)/eco_5_route.log; exit 1; }
 	cp $< $@
 
-$(ECO_STAMPS)/repair.hash: flow-force
+$(ECO_STAMPS)/repair.hash: flow-force | $(ECO_STAMPS)/route.hash
 	$(call eco_hash,repair,flow/eco_repair.tcl flow/eco_procs.tcl flow/clock_offsets.tcl flow/routing_layers.tcl,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_STAMPS)/route.hash)
 
 $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.hash $(ECO_STAMPS)/route.done
@@ -96,7 +98,7 @@ $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.hash $(ECO_STAMPS)/route.done
 	cp $< $@
 
 # the ORFS final report and GDS, with release 1.1's constraints
-$(ECO_STAMPS)/final.hash: flow-force
+$(ECO_STAMPS)/final.hash: flow-force | $(ECO_STAMPS)/repair.hash
 	$(call eco_hash,final,flow/backend.mk,$(ECO_RESULTS)/6_final.gds,$(ECO_STAMPS)/repair.hash)
 
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/repair.done
@@ -120,7 +122,7 @@ eco-final: $(ECO_STAMPS)/final.done
 # the patched netlist's changed cones in release 1.1's final database
 ECO_INSERT_INPUTS = flow/eco_insert.tcl flow/eco_netlist.py $(ECO_RESULTS)/1_2_yosys.v
 
-$(ECO_STAMPS)/insert.hash: flow-force | $(ECO_STAMPS)/synth.done
+$(ECO_STAMPS)/insert.hash: flow-force | $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/final.hash
 	$(call eco_hash,insert,$(ECO_INSERT_INPUTS),$(ECO_RESULTS)/eco_1_insert.odb,$(FLOW_STAMPS)/final.hash)
 
 $(ECO_STAMPS)/insert.done: $(ECO_STAMPS)/insert.hash | $(ECO_STAMPS)/synth.done $(FLOW_STAMPS)/final.done
@@ -132,7 +134,7 @@ $(ECO_STAMPS)/insert.done: $(ECO_STAMPS)/insert.hash | $(ECO_STAMPS)/synth.done 
 	cp $< $@
 
 # the new scan flops into the chains, once they are placed
-$(ECO_STAMPS)/scan.hash: flow-force
+$(ECO_STAMPS)/scan.hash: flow-force | $(ECO_STAMPS)/place.hash
 	$(call eco_hash,scan,flow/eco_scan.tcl,$(ECO_RESULTS)/eco_3_scan.odb,$(ECO_STAMPS)/place.hash)
 
 $(ECO_STAMPS)/scan.done: $(ECO_STAMPS)/scan.hash $(ECO_STAMPS)/place.done
@@ -147,7 +149,7 @@ eco-insert: $(ECO_STAMPS)/insert.done
 eco-scan: $(ECO_STAMPS)/scan.done
 
 # views for integration from the ECO's database, as flow.mk writes release 1.1's
-$(ECO_STAMPS)/handoff.hash: flow-force
+$(ECO_STAMPS)/handoff.hash: flow-force | $(ECO_STAMPS)/final.hash
 	$(call eco_hash,handoff,$(HANDOFF_INPUTS),$(ECO_HANDOFF_DIR)/hoverla_shp.lef,$(ECO_STAMPS)/final.hash)
 
 $(ECO_STAMPS)/handoff.done: $(ECO_STAMPS)/handoff.hash $(ECO_STAMPS)/final.done

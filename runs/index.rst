@@ -37,6 +37,8 @@ route_11    route     0       0       -0.088    -0.027    0        0     830,514
 route_12    route     0       0       0.005     0.054     0        0     830,861  2.624    1.1 candidate, fails
 route_13    route     0       0       0.076     0.018     0        0     830,772  2.385    leaf resize, route only
 release_11  route     0       0       0.268     0.079     0        0     831,218  2.501    release 1.1
+eco_1       ECO route -9.694  -75.6   --        -0.076    0        0     --       --       4th try, before repair
+eco_1       ECO route --      --      --        --        --       157   --       --       5th try, not converged
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -113,3 +115,12 @@ on the same build (record ``release_1_1``). Its route repair reads the
 extraction scaled for each corner as sign-off's and mends slow clock leaves
 in its first round. Its hold and clock columns are sign-off's and the own
 insertion delay script's on sign-off's parasitics.
+
+The ``eco_1`` rows are the memory self-test ECO on release 1.1's final
+database (record ``eco_1``). The fourth try's figures are the ECO repair's own
+reading at the slow corner (setup, on the engine's address counter) and a
+sign-off-like extraction of its first routed database at the fast corner
+(hold, on an SRAM test input before hold repair); its router count is that of
+the first route. The fifth try's count is the router's after 17 iterations,
+when the session ended.
+
