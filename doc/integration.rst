@@ -254,28 +254,31 @@ Test
 chain   clock       flops    input            output
 ======= =========== ======== ================ =================
 0       ``pix_clk`` 743      ``scan_in[0]``   ``scan_out[0]``
-1       ``pix_clk`` 758      ``scan_in[1]``   ``scan_out[1]``
-2       ``pix_clk`` 766      ``scan_in[2]``   ``scan_out[2]``
+1       ``pix_clk`` 751      ``scan_in[1]``   ``scan_out[1]``
+2       ``pix_clk`` 736      ``scan_in[2]``   ``scan_out[2]``
 3       ``pix_clk`` 743      ``scan_in[3]``   ``scan_out[3]``
-4       ``pix_clk`` 751      ``scan_in[4]``   ``scan_out[4]``
-5       ``pix_clk`` 743      ``scan_in[5]``   ``scan_out[5]``
+4       ``pix_clk`` 744      ``scan_in[4]``   ``scan_out[4]``
+5       ``pix_clk`` 742      ``scan_in[5]``   ``scan_out[5]``
 6       ``cfg_clk`` 507      ``scan_in[6]``   ``scan_out[6]``
 7       ``cfg_clk`` 506      ``scan_in[7]``   ``scan_out[7]``
 ======= =========== ======== ================ =================
 
-The chains hold all 5,517 flip-flops of release 1.2, each a scan flop with its
-data on ``SCD`` and its enable on ``SCE``. The ECO stitched the 45 flip-flops
-of the memory self-test into chains 1, 2, 4 and 5 (release 1.1 had 5,472, with
-chains of 743, 751, 736, 743, 744, 742, 507 and 506). A chain shifts on the
-rising edge of its clock, and its output changes after that edge. The longest
-chain needs 766 shift cycles, so a pattern takes 767 ``pix_clk`` cycles at
-25 MHz with the capture cycle. ``scan_out[i]`` is gated by ``scan_en`` and is 0
-in functional operation. In ``test_mode`` every clock gate is opened by
+The chains hold all 5,472 flip-flops, each a scan flop with its data on
+``SCD`` and its enable on ``SCE``. A chain shifts on the rising edge of its
+clock, and its output changes after that edge. The longest chain needs 751
+shift cycles, so a pattern takes 752 ``pix_clk`` cycles at 25 MHz with the
+capture cycle. ``scan_out[i]`` is gated by ``scan_en`` and is 0 in
+functional operation. In ``test_mode`` every clock gate is opened by
 ``scan_en``, and the reset synchronizer outputs follow the reset pins.
 
-The SRAMs are outside the chains. With ``scan_en`` high the block holds
-every SRAM's ``A_MEN`` and ``A_BIST_MEN`` low, so a shift never writes an SRAM
-(release 1.1 wrote them during a shift, which was harmless there).
+Release 1.2, which is not released yet, stitches the self-test's 45
+flip-flops into chains 1, 2, 4 and 5 (758, 766, 751 and 743 flip-flops,
+5,517 in all), so its patterns take 767 cycles.
+
+The SRAMs are outside the chains. Release 1.1 writes them during a shift,
+since their enables come from registers in the chains, which is harmless
+because the next frame starts from its first line. Release 1.2 holds every
+SRAM's ``A_MEN`` and ``A_BIST_MEN`` low while ``scan_en`` is high.
 
 Release 1.2 tests the four line-buffer SRAMs itself, through their test ports,
 for production test and for the camera's power-on self-test. The test is

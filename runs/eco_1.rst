@@ -100,18 +100,38 @@ known cure is to hold every untouched net's wiring as special wiring while the
 changed nets are routed, and to splice the new wiring back, which this flow
 does not do yet.
 
-The held wiring was tried once in a scratch session on the database of the
-fourth attempt's clock stage: every untouched routed net's wire was detached
-and redrawn as special wiring after the incremental global route, to be
-attached again after the detailed route. The incremental global route stopped
-first with GRT-0183 (heap underflow in its 3D maze routing, the fault of this
-OpenROAD that release 1.1's flow already avoids in its own repair), with and
-without the Metal5 adjustment over the SRAMs, so the detailed route never ran.
+The held wiring was tried in a scratch session on the database of the fourth
+try's clock stage. After the incremental global route, every untouched routed
+net (48,316 nets, 540,790 wire shapes) had its wire detached and redrawn as
+special wiring, which took 4 s, to be attached again after the detailed
+route. Two earlier scratch tries, which left out the SRAM diodes and the
+repair before routing, stopped in the incremental global route with GRT-0183
+(heap underflow in its 3D maze routing, a fault of this OpenROAD), and one
+stopped in the detailed router with DRT-0218 until the held nets' guides
+were cleared. HELD_STATE
 
 Fifth route
 -----------
 
-FIFTH_PLACEHOLDER
+The fifth try placed each new cell at the mean of its placed neighbours with
+SRAM pins left out, which kept the engine's address counter logic within
+about 30 um, near the top of the middle channel, where the fourth try had
+spread it over the array. Its first detailed route needed about 20 router
+iterations and 1 h 50 min on 8 threads, against 12 iterations and 37 minutes
+for the fourth: the count fell from 22,846 after the first iteration to 40
+by the thirteenth, stayed there for four iterations, rose to 157 and ended
+with one or none. The repair stage, now with clock offsets for the engine's
+seven status registers (release 1.1's offset procedures on the new status
+groups only, checked on placement parasitics in a scratch session: from
+about 1.89 ns to 2.34 to 2.41 ns against a target of 2.377 ns), was chained to
+start after it.
+
+It never ran. The ECO's make rules computed each stage's hash without
+ordering it after the hash of the stage before, so the chained make read a
+hash that the route's own make had left stale, took the scan, clock and route
+stages as changed, and started the route again, deleting its database and
+its log before it was stopped. The rules are ordered now (commit
+``a2f9e03``), and a second make on the same build does nothing.
 
 What was not run
 ----------------

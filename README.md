@@ -141,7 +141,12 @@ What was not run):
   paths that it does not touch) does not allow. The repair now mends such
   paths, but the cure is to hold the untouched wiring while the new nets are
   routed, which was being tried in a scratch session at the end;
-- the fifth ECO route, with the engine's logic kept together, had FIFTH_STATE.
+- the fifth ECO route, with the engine's logic kept together, finished its
+  first detailed route after about 20 router iterations (1 h 50 min on 8
+  threads, the count falling from 22,846 to one or none), but its database
+  was deleted before the repair stage by a fault of the ECO's make rules
+  (stage hashes read out of order, since fixed), so the repair stage with the
+  status registers' clock offsets has not run.
 
 ## Status
 
@@ -195,7 +200,8 @@ The runs table and records are in runs/ ([Runs](runs/index.rst)).
 The sign-off is the `signoff` command of this machine (`signoff help`). It is
 required: only its SIGNOFF PASS signs the design off. The build also needs
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA (`sta`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11, and the IHP
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3.11 and `patch`
+(which `.ci/run` installs from Debian when it is missing), and the IHP
 SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
