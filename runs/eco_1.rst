@@ -133,15 +133,31 @@ stages as changed, and started the route again, deleting its database and
 its log before it was stopped. The rules are ordered now (commit
 ``a2f9e03``), and a second make on the same build does nothing.
 
+Checks on the ECO's placed database
+-----------------------------------
+
+Two checks ran on ``eco_4_clock.odb``, the placed, stitched and clocked ECO
+database before routing, at the end of the session:
+
+* ``signoff run signoff/hoverla_shp_memtest.toml --only equiv`` with the
+  results folder pointed at a copy of that database: PASS, 6 of 6 items, the
+  netlist equal to the patched synthesized netlist with ``scan_en`` and
+  ``test_mode`` at 0 (the scan outputs are not compared).
+* scripts/scan_shift.sh from the patched copy: PASS. It traced 8 chains
+  holding all 5,517 scan flip-flops (743, 756, 768, 743, 751, 743, 507 and
+  506), shifted a pattern through each, and found every word of the four
+  SRAMs unchanged with no memory enable at any clock edge.
+
 What was not run
 ----------------
 
 No ECO database reached the final stage in this session, so none of the
-following has run on the ECO: ``signoff run signoff/hoverla_shp_memtest.toml``
-beyond its lock, design and bench checks (which pass, also in CI), gate-level
-simulation of the ECO netlist, equivalence, the frozen check, DRC, LVS, the
-project's own scripts (insertion delay and balance, clock slew, idle power,
-current density, scan shift, gated flops, four-state reset, views), the
+following has run on a routed ECO: ``signoff run
+signoff/hoverla_shp_memtest.toml`` beyond its lock, design and bench checks
+(which pass, also in CI) and the equivalence above, gate-level simulation of
+the ECO netlist, the frozen check, DRC, LVS, the project's own scripts
+(insertion delay and balance, clock slew, idle power, current density, gated
+flops, four-state reset, views; the scan shift ran only before routing), the
 before-and-after table of release 1.1's worst paths (scripts/worst_paths.tcl
 has run on release 1.1 only: setup +0.397 ns at
 ``u_front.u_stream_in.word[5]``), the hand-off views and the clean-checkout

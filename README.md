@@ -124,7 +124,12 @@ Done and run:
   three random starts and from all ones; each injected fault sets only its
   own buffer's FAIL bit, and the test takes 11,268 cycles as specified;
 - the ECO flow (flow/eco.mk) from the patched synthesis to GDS, and the ECO's
-  sign-off configuration with a generated [frozen] table.
+  sign-off configuration with a generated [frozen] table;
+- on the placed, stitched and clocked ECO database, before routing:
+  `signoff`'s equivalence check passes against the patched synthesized
+  netlist, and the scan shift script passes through all 5,517 flip-flops in
+  8 chains with every SRAM word unchanged and no memory enable during the
+  shift.
 
 Open, and not run on the ECO yet (record ECO 1, sections Route trials and
 What was not run):
