@@ -123,8 +123,9 @@ Done and run:
   with coverage and mutants passing, and on the synthesized netlist from
   three random starts and from all ones; each injected fault sets only its
   own buffer's FAIL bit, and the test takes 11,268 cycles as specified;
-- the ECO flow (flow/eco.mk) from the patched synthesis to GDS, and the ECO's
-  sign-off configuration with a generated [frozen] table;
+- the ECO flow (flow/eco.mk), from the patched synthesis to GDS, whose
+  stages have run as far as the first detailed route, and the ECO's sign-off
+  configuration with a generated [frozen] table;
 - on the placed, stitched and clocked ECO database, before routing:
   `signoff`'s equivalence check passes against the patched synthesized
   netlist, and the scan shift script passes through all 5,517 flip-flops in
