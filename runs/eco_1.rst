@@ -26,10 +26,20 @@ eco/tb.patch            1,260   49,666  memory model with faults and the ``A_BIS
                                         twelve runs, SRAM check in the scan bench
 ======================= ======= ======= ===================================================
 
-The patched bench passes its twelve runs on the patched RTL (34 s of the
-bench check, ``FIGURE memtest_cycles 11268``), with coverage and mutants
-passing and the engine fully covered, and on the synthesized netlist from
-three random starts and from all ones.
+``signoff run signoff/hoverla_shp_memtest.toml --only
+lock,design,bench,coverage,mutants -j 8`` on the patched copy passes every
+check: the bench's twelve runs (38 s, ``FIGURE memtest_cycles 11268``),
+coverage of 99.7% of lines (732 of 734) and 98.5% of branches (269 of 273),
+with nothing of the engine left uncovered, and mutants 28 of 30 and 17 of 20
+in control logic (release 1.1: 27 of 30 and 16 of 20). The five survivors
+are all in release 1.1's logic and have no better test yet, which the
+frozen bench's patch could add: a constant bit of the top-row compare in
+``shp_window`` (line 51), ``read_command`` of ``shp_linebuf`` without its
+reset, bit 2 of ``beat_age`` stuck at 0, and ``!stale`` and
+``next_before_last`` stuck in ``shp_stream_in``. The patched bench also passes
+on the synthesized netlist from three random starts and from all ones (the
+gate-level check, run once on a private copy of the project while the patch
+was written).
 
 Insertion
 ---------

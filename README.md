@@ -120,9 +120,11 @@ Done and run:
   gate) and eco/tb.patch (self-test cases in the twelve runs, a fault model
   around the kit's behavioural SRAM core, the `A_BIST_EN` assertion);
 - the patched bench passes its twelve runs on the patched RTL (and in CI),
-  with coverage and mutants passing, and on the synthesized netlist from
-  three random starts and from all ones; each injected fault sets only its
-  own buffer's FAIL bit, and the test takes 11,268 cycles as specified;
+  with coverage of 99.7% of lines and 98.5% of branches and mutants 28 of 30
+  and 17 of 20 (five survivors, all in release 1.1's logic, without a better
+  test yet), and on the synthesized netlist from three random starts and from
+  all ones; each injected fault sets only its own buffer's FAIL bit, and the
+  test takes 11,268 cycles as specified;
 - the ECO flow (flow/eco.mk), from the patched synthesis to GDS, whose
   stages have run as far as the first detailed route, and the ECO's sign-off
   configuration with a generated [frozen] table;
