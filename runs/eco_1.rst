@@ -118,7 +118,15 @@ route. Two earlier scratch tries, which left out the SRAM diodes and the
 repair before routing, stopped in the incremental global route with GRT-0183
 (heap underflow in its 3D maze routing, a fault of this OpenROAD), and one
 stopped in the detailed router with DRT-0218 until the held nets' guides
-were cleared. HELD_STATE
+were cleared. The fourth scratch try, with the route stage's own diodes and repair before
+routing, held 48,316 nets and ran its detailed route on 4 threads for about
+an hour: the count fell from 15,630 after the first iteration to 6,479,
+2,666 and 2,134, then flattened at about 1,500 (1,501 after the tenth
+iteration: 1,114 Metal2 shorts and 374 Metal2 spacing violations), when it was
+stopped at the end of the session. Held wiring blocks the Metal2 pin access of
+the new pins where release 1.1's cells are dense, so a held design needs the
+wiring freed near each new pin, for example within the SRAM pin channels,
+while everything else stays held. That is the next step for this ECO.
 
 Fifth route
 -----------

@@ -148,7 +148,9 @@ What was not run):
   the specification's rule for the ECO (not to spend release 1.1's margins on
   paths that it does not touch) does not allow. The repair now mends such
   paths, but the cure is to hold the untouched wiring while the new nets are
-  routed, which was being tried in a scratch session at the end;
+  routed. A scratch try that held every untouched net stalled at about 1,500
+  Metal2 violations at the new pins, so the wiring must be freed near them
+  (record ECO 1);
 - the fifth ECO route, with the engine's logic kept together, finished its
   first detailed route after about 20 router iterations (1 h 50 min on 8
   threads, the count falling from 22,846 to one or none), but its database
