@@ -38,7 +38,7 @@ route_12    route     0       0       0.005     0.054     0        0     830,861
 route_13    route     0       0       0.076     0.018     0        0     830,772  2.385    leaf resize, route only
 release_11  route     0       0       0.268     0.079     0        0     831,218  2.501    release 1.1
 eco_1       ECO route -9.694  -75.6   --        -0.076    0        0     --       --       4th try, before repair
-eco_1       ECO route --      --      --        --        --       157   --       --       5th try, not converged
+eco_1       ECO route --      --      --        --        --       0-1   --       --       5th try, database lost
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -121,6 +121,7 @@ database (record ``eco_1``). The fourth try's figures are the ECO repair's own
 reading at the slow corner (setup, on the engine's address counter) and a
 sign-off-like extraction of its first routed database at the fast corner
 (hold, on an SRAM test input before hold repair); its router count is that of
-the first route. The fifth try's count is the router's after 17 iterations,
-when the session ended.
+the first route. The fifth try's first route ended with one violation or
+none after about 20 iterations; its database and log were deleted by a fault
+of the ECO's make rules before the repair stage ran.
 
