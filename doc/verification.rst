@@ -427,3 +427,9 @@ so a stuck cell shows its old content until it is first written, and an
 address fault acts in one direction. The project's scan shift script runs the
 patched scan bench from the patched copy, which also checks that a shift
 leaves every SRAM word unchanged and no memory enable rises.
+
+Mutants drawn from the patched RTL by the ECO's sign-off configuration are
+caught in the new unit and the changed ports. The five that survive are the
+ones of release 1.1 listed under Mutants above, with the same reasons: the
+top-row compare of ``shp_window``, ``read_command`` without its reset, and
+three in the look-ahead and beat age of ``shp_stream_in``.

@@ -32,11 +32,12 @@ check: the bench's twelve runs (38 s, ``FIGURE memtest_cycles 11268``),
 coverage of 99.7% of lines (732 of 734) and 98.5% of branches (269 of 273),
 with nothing of the engine left uncovered, and mutants 28 of 30 and 17 of 20
 in control logic (release 1.1: 27 of 30 and 16 of 20). The five survivors
-are all in release 1.1's logic and have no better test yet, which the
-frozen bench's patch could add: a constant bit of the top-row compare in
-``shp_window`` (line 51), ``read_command`` of ``shp_linebuf`` without its
+are all in release 1.1's logic and are the same mutants that survive release
+1.1's own run, each listed with the reason that no port can show it in the
+verification document, section Mutants: a constant bit of the top-row compare
+in ``shp_window`` (line 51), ``read_command`` of ``shp_linebuf`` without its
 reset, bit 2 of ``beat_age`` stuck at 0, and ``!stale`` and
-``next_before_last`` stuck in ``shp_stream_in``. The patched bench also passes
+``next_before_last`` stuck in ``shp_stream_in``. None is in the new unit. The patched bench also passes
 on the synthesized netlist from three random starts and from all ones (the
 gate-level check, run once on a private copy of the project while the patch
 was written).
