@@ -732,9 +732,12 @@ scan        flow/eco_scan.tcl       new scan flip-flops stitched into the neares
                                     ``pix_clk`` chains
 clock       flow/eco_clock.tcl      the engine's gate joined to a leaf of the gate
                                     trees, buffers below it
-route       flow/eco_route.tcl      SRAM diodes, repair, incremental routing,
-                                    repair on extracted parasitics, antennas, fill
-final       ORFS final report, GDS  6_final.odb, .v, .def, .gds of the ECO
+route       flow/eco_route.tcl,     SRAM diodes, repair on placement estimates,
+            flow/eco_procs.tcl      incremental routing
+repair      flow/eco_repair.tcl     status register offsets, repair on extracted
+                                    parasitics, antennas, fill
+final       ORFS final report, GDS, 6_final.odb, .v, .def, .gds of the ECO, and
+            flow/eco_changes.tcl    its cells and nets against release 1.1's
 =========== ======================= ===============================================
 
 An endpoint (a register's data or reset pin, a clock gate's enable, a macro
@@ -747,7 +750,8 @@ Each changed cone is copied whole from the patched netlist and joined to the
 existing drivers of its start points. Cells of release 1.1 whose outputs no
 longer reach a load are removed, and the ECO's report lists each with its
 reason: gates of replaced cones, buffers on dead nets and the tie cells that
-held the SRAM test inputs (design review E2).
+held the SRAM test inputs (design review E2). Cells that had no load in
+release 1.1 already, the clock tree's dummy loads among them, stay.
 
 New cells start at the mean of the placed cells that they connect to, SRAM
 pins left out, and the engine's registers in the middle channel between the
@@ -759,10 +763,14 @@ corner as sign-off scales them, with every other net and every release 1.1
 cell away from the changed cones held by dont_touch. The incremental global
 route reroutes only nets that change in its own session, so the route stage
 makes each touched net again, with its pins, type and rule, inside that
-session. The detailed router then also moves release 1.1 wires next to the new
-ones where the SRAM pin edges are crowded, so timing is repaired on every path
-after routing, with margins under release 1.1's worst slacks (setup 0.1 ns
-against +0.397 ns, hold 0.06 ns against +0.079 ns at the fast corner): a path
-that the router left alone is not changed, and one that it slowed or sped up
-gets buffers or sizes of its own. The stage reports every release 1.1 cell
-that the repair resized.
+session. That global route also reroutes untouched nets where the new ones
+crowd them, and the detailed router would then route them afresh along their
+new guides, so each net that the ECO does not change gets its own guides back
+before the detailed route. Release 1.1 wires next to the new ones can still
+move where the SRAM pin edges are crowded, so timing is repaired on every
+path after routing. The setup margin (0.1 ns) stays under release 1.1's worst
+setup slack (+0.397 ns), so a path that the router left alone keeps its
+cells, and the hold margin (0.08 ns) is that of release 1.1's own route
+repair, just above its worst fast hold slack (+0.079 ns). The repair stage
+reports every release 1.1 cell that it resized, and the final stage compares
+the ECO's cells and wires with release 1.1's (eco_changes.rpt).

@@ -99,7 +99,7 @@ $(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.hash $(ECO_STAMPS)/route.done
 
 # the ORFS final report and GDS, with release 1.1's constraints
 $(ECO_STAMPS)/final.hash: flow-force | $(ECO_STAMPS)/repair.hash
-	$(call eco_hash,final,flow/backend.mk,$(ECO_RESULTS)/6_final.gds,$(ECO_STAMPS)/repair.hash)
+	$(call eco_hash,final,flow/backend.mk flow/eco_changes.tcl,$(ECO_RESULTS)/6_final.gds,$(ECO_STAMPS)/repair.hash)
 
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/repair.done
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
@@ -110,6 +110,8 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash $(ECO_STAMPS)/repair.done
 	rm -f $(ECO_REPORTS)/routed.png
 	QT_QPA_PLATFORM=offscreen CHECK_ODB=$(ECO_RESULTS)/6_final.odb IMAGE=$(ECO_REPORTS)/routed.png IMAGE_WIDTH=600 \
 		openroad -exit -no_init -no_splash flow/image.tcl
+	BASE_ODB=$(FLOW_RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_final.odb REPORT=$(ECO_REPORTS)/eco_changes.rpt \
+		openroad -exit -no_init -no_splash -threads 1 flow/eco_changes.tcl > $(ECO_LOGS)/eco_changes.log
 	cp $< $@
 
 .PHONY: eco-place eco-clock eco-route eco-repair eco-final
@@ -173,16 +175,17 @@ eco-handoff: $(ECO_STAMPS)/handoff.done
 # release 1.2's views are the ECO's
 handoff: eco-handoff
 
-# the [frozen] table of the ECO's sign-off configuration, written from the insert stage's list of removed cells;
+# the [frozen] table of the ECO's sign-off configuration, written from the lists of removed and changed cells;
 # the committed table must be the one that the ECO writes
 ECO_FROZEN := signoff/hoverla_shp_memtest.frozen.toml
 .PHONY: eco-frozen eco-frozen-check
-eco-frozen: eco-insert
-	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_FROZEN)
+eco-frozen: eco-final
+	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_FROZEN) --changes $(ECO_REPORTS)/eco_changes.rpt
 
-eco-frozen-check: eco-insert
+eco-frozen-check: eco-final
 	@mkdir -p $(ECO_CHECKS)
-	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_CHECKS)/frozen.toml
+	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_CHECKS)/frozen.toml \
+		--changes $(ECO_REPORTS)/eco_changes.rpt
 	@cmp -s $(ECO_CHECKS)/frozen.toml $(ECO_FROZEN) \
 		|| { echo "FAIL $(ECO_FROZEN) differs from the table that the ECO writes (make eco-frozen)"; exit 1; }
 	@echo "PASS $(ECO_FROZEN) is the table that the ECO writes"

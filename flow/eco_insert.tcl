@@ -56,6 +56,28 @@ proc ::eco_loads {net {scan 1}} {
   return $loads
 }
 
+# The clock tree's dummy loads (clkload*) have no load of their own in release 1.1 and set the balance of its
+# branches, so the sweep below takes only cells that lose their last load to the patch.
+set unloaded [dict create]
+foreach inst [$block getInsts] {
+  set outputs 0
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [eco_loads $net]] || [llength [$net getBTerms]])} {
+      set live 1
+    }
+  }
+  if {$outputs && !$live && ![[$inst getMaster] isBlock]} {
+    dict set unloaded $inst 1
+  }
+}
+utl::info FLW 1016 "[dict size $unloaded] cells without a load in release 1.1 are kept"
+
 # new nets, and the database nets of the cones' start points
 set nets [dict create]
 set added [dict create]
@@ -173,7 +195,7 @@ foreach endpoint [dict get $entries endpoint] {
 }
 
 # dead logic
-# Every cell whose outputs reach no load goes, repeatedly, and so do the diodes on its nets. A register goes only if
+# Every cell whose outputs no longer reach a load goes, repeatedly, and so do the diodes on its nets. A register goes only if
 # the patched netlist no longer has it; its scan input then passes to the register that followed it.
 set gone [dict create]
 foreach entry [dict get $entries gone] {
@@ -187,7 +209,8 @@ while {[llength $candidates]} {
   set doomed [dict create]
   set next {}
   foreach inst $candidates {
-    if {[dict exists $destroyed $inst] || [dict exists $doomed $inst] || [dict exists $added [$inst getName]]} {
+    if {[dict exists $destroyed $inst] || [dict exists $doomed $inst] || [dict exists $added [$inst getName]]
+        || [dict exists $unloaded $inst]} {
       continue
     }
     set master [$inst getMaster]

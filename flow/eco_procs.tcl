@@ -28,7 +28,12 @@ proc ::hold_release_1_1 {block added touched hold} {
 # nets that change in its own session: a reconnect of the same pins left u_front.line_words[93] with its old local
 # guides, and the detailed router took it across an SRAM on Metal5. Each such net is therefore made again under its
 # own name, with its pins, type and rule, inside the incremental session.
+# The incremental global route also gives new guides to untouched nets where it finds the new ones crowd them (897
+# release 1.1 nets in the first route of the ECO), and the detailed router then rips up their wiring to follow the
+# new guides, one register-file net round an SRAM row (0.063 to 0.489 pF). Every net that the ECO does not change
+# therefore gets its own guides back before the detailed route.
 proc ::reroute {block touched} {
+  set guides [net_guides $block]
   global_route -start_incremental
   set renewed [dict create]
   dict for {name net} $touched {
@@ -56,9 +61,59 @@ proc ::reroute {block touched} {
   }
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  restore_guides $block $guides $renewed
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter 64 -verbose 1
   return $renewed
+}
+
+proc ::guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc ::net_guides {block} {
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set guides [$net getName] [guide_list $net]
+    }
+  }
+  return $guides
+}
+
+# a net lists its guides in the reverse order of their creation
+proc ::set_guides {net guides} {
+  $net clearGuides
+  foreach guide [lreverse $guides] {
+    lassign $guide layer via_layer x_min y_min x_max y_max congested jumper on_term
+    set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $on_term
+  }
+}
+
+proc ::restore_guides {block guides renewed} {
+  set restored 0
+  dict for {name old} $guides {
+    if {[dict exists $renewed $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[guide_list $net] ne $old} {
+      set_guides $net $old
+      incr restored
+    }
+  }
+  utl::info FLW 1051 "$restored untouched nets given their own guides back"
 }
 
 # sign-off's extraction, written and read per corner as the route repair of release 1.1 does

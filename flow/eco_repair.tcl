@@ -11,20 +11,8 @@ set block [ord::get_db_block]
 set ::offset_parasitics {}
 source $::env(FLOW_SCRIPTS)/clock_offsets.tcl
 
-# Metal5 over the SRAMs carries the supply straps every 18.9 um, and the SRAMs block Metal1 to Metal4, so a net
-# routed across an SRAM must jog across the straps on Metal5. The global route gets no Metal5 capacity over an
-# SRAM, short of its pin edge, so that the new routes keep to the channels.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set pin_edge 4000
-  set lower [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMin] + $pin_edge}]
-  set upper [expr {[$inst getOrient] eq "MX" ? [$box yMax] - $pin_edge : [$box yMax]}]
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $lower] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns $upper]] -layer Metal5 -adjustment 1.0
-}
+# No routing adjustment here: the incremental global route also reroutes every release 1.1 net that crosses an
+# edge it then finds overflowed, so less capacity over the SRAMs sent their Metal5 crossings round the arrays.
 
 # cells and nets of the ECO, as the route stage left them
 set added [dict create]
@@ -45,12 +33,11 @@ close $handle
 set ::resized {}
 
 # repair rounds on extracted parasitics
-# Slew and capacitance are repaired on the ECO's own nets only. Timing is repaired everywhere: the detailed router
-# moves neighbours of the new wires where the SRAM pin edges are crowded (in the first ECO route, the SRAM write
-# feeds and one SRAM clock branch of release 1.1 came back up to 0.4 pF heavier, and the fast hold slack at
-# g_buffer[1] A_DIN[11] fell from +0.140 to -0.022 ns), and only new delay can mend such a path. The margins stay
-# under release 1.1's worst slacks (setup +0.397 ns, fast hold +0.079 ns), so a path that the router left alone is
-# not changed.
+# Slew and capacitance are repaired on the ECO's own nets only. Timing is repaired everywhere, because the detailed
+# router can move release 1.1 signal wires next to the new ones, and only new delay can mend such a path. The hold
+# margin is that of release 1.1's route repair, just above its worst fast hold slack (+0.079 ns), so that no path
+# is left below it. The setup margin stays well under release 1.1's worst setup slack (+0.397 ns), so a path that
+# the router left alone keeps its cells.
 proc ::repair_round {block round added touched} {
   extract_corners eco_5_repair_$round
   set before [cell_states $block]
@@ -79,7 +66,7 @@ proc ::repair_round {block round added touched} {
   hold_release_1_1 $block $added $touched 1
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   hold_release_1_1 $block $added $touched 0
-  repair_timing -setup_margin 0.1 -hold_margin 0.06 -skip_buffer_removal -verbose
+  repair_timing -setup_margin 0.1 -hold_margin 0.08 -skip_buffer_removal -verbose
 
   # new buffers join the ECO; old cells stay locked while they are legalised
   set new {}

@@ -9,20 +9,8 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 set block [ord::get_db_block]
 
-# Metal5 over the SRAMs carries the supply straps every 18.9 um, and the SRAMs block Metal1 to Metal4, so a net
-# routed across an SRAM must jog across the straps on Metal5. The global route gets no Metal5 capacity over an
-# SRAM, short of its pin edge, so that the new routes keep to the channels.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set pin_edge 4000
-  set lower [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMin] + $pin_edge}]
-  set upper [expr {[$inst getOrient] eq "MX" ? [$box yMax] - $pin_edge : [$box yMax]}]
-  set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $lower] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns $upper]] -layer Metal5 -adjustment 1.0
-}
+# No routing adjustment here: the incremental global route also reroutes every release 1.1 net that crosses an
+# edge it then finds overflowed, so less capacity over the SRAMs sent their Metal5 crossings round the arrays.
 
 # cells and nets of the ECO
 set added [dict create]

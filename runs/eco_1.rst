@@ -57,12 +57,17 @@ item                           count
 ============================== =======
 cells added                    1,795 (45 registers, 1 clock gate, 1,703 gates,
                                46 ties)
-cells removed                  1,422 (821 gates of replaced cones, 36 buffers and
+cells removed                  1,015 (417 gates of replaced cones, 33 buffers and
                                1 diode on dead nets, 564 ties of the test inputs)
 nets created                   1,794
 nets removed                   1,014
-nets touched                   3,281
+nets touched                   2,879
 ============================== =======
+
+These are the counts of the insert stage as it is now. The five route tries
+below ran on an earlier insert stage that also swept the clock tree's dummy
+loads (1,422 cells removed, 3,281 nets touched), a fault described under
+Clock tree dummy loads.
 
 Each changed cone is copied whole, so the seven read data bits bring a full
 copy of their read multiplexer (about 1,300 of the 1,703 gates), placed in the
@@ -151,6 +156,68 @@ hash that the route's own make had left stale, took the scan, clock and route
 stages as changed, and started the route again, deleting its database and
 its log before it was stopped. The rules are ordered now (commit
 ``a2f9e03``), and a second make on the same build does nothing.
+
+Fifth route, run again
+----------------------
+
+The fifth route ran again from the same clocked database on 8 threads and
+repeated the earlier run's counts exactly (22,846 violations after the first
+iteration, 40 for four iterations, then 157), ending after 23 iterations with
+one Metal5 short between a new net and the VSS strap at (610.3, 473.6) um.
+The stage took 2 h 20 min, sharing the machine with a second route. Its
+database was extracted with the flow's rules and sign-off's corner scaling
+and timed in the functional mode before any repair, against release 1.1's
+final database measured the same way (which gives release 1.1's sign-off
+figures, +0.397 ns of setup and +0.079 ns of fast hold):
+
+=============================================== ================ ================
+item                                            release 1.1      fifth route
+=============================================== ================ ================
+worst setup, slow                               +0.397 ns        -2.430 ns
+                                                ``word[5]``      ``s_axis_tready``
+``settings[76]`` setup (untouched net           +3.688 ns,       -1.144 ns,
+``_01804_``)                                    0.063 pF         0.489 pF
+worst hold, fast                                +0.079 ns        -0.155 ns
+                                                                 ``entry_select[18]``
+g_buffer[1] SRAM clock, slow                    1.684 ns         1.896 ns
+g_buffer[1] SRAM lead over its read registers   0.271 ns         0.130 ns
+release 1.1 nets with the same pins and other   --               2,309 (436 clock
+wiring                                                           nets)
+=============================================== ================ ================
+
+The setup miss at ``s_axis_tready`` is the ECO's own cone, 25 gates of the
+smallest sizes straight from synthesis, which the repair stage sizes. The
+others are release 1.1 paths that the ECO does not change. The net
+``_01804_`` kept its pins, but the incremental global route had given it 122
+guides round the SRAM row in place of its 14, and the detailed router rerouted
+it along them. The incremental global route reroutes not only the nets that
+change in its session but every net that crosses an edge it finds overflowed,
+and the route stage had taken all Metal5 capacity away over the SRAMs (to
+keep new nets off them), so every release 1.1 net crossing an SRAM on Metal5
+overflowed. A probe of the global route alone, without that adjustment, still
+gave new guides to 897 untouched nets (97 of them clock nets). The SRAM clock
+branch of g_buffer[1] moved as in the fourth try, so its lead fell out of
+0.3 +- 0.1 ns, a release 1.1 row that no repair of data paths can restore.
+
+A second route on the same database held every untouched clock net's wiring
+as special wiring during the detailed route, with the Metal5 adjustment still
+in place. It stalled between 154 and 230 violations (Metal2 shorts and
+spacing) from its eighth to its twentieth iteration, and was stopped.
+
+Clock tree dummy loads
+----------------------
+
+The clock collateral had a second cause in the insert stage. Its sweep of
+dead logic removed every cell whose outputs reached no load, and the clock
+tree's dummy loads (``clkload0`` and on, inverters and buffers that the tree
+builder hangs on a branch to balance it) have no load by design: 407 of the
+821 cells listed as gates of replaced cones were dummy loads. Each removal
+changed the load of a release 1.1 clock branch and made its net a changed
+one, so the route stage rebuilt and rerouted 415 release 1.1 clock nets. In
+the fifth route the four SRAM clocks arrived 0.08 to 0.21 ns later than in
+release 1.1 at the slow corner. The sweep now takes only cells that lose
+their last load to the patch, and keeps the cells that release 1.1 left
+without a load.
 
 Checks on the ECO's placed database
 -----------------------------------
