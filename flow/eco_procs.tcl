@@ -24,16 +24,15 @@ proc ::hold_release_1_1 {block added touched hold} {
   }
 }
 
-# A net whose pins changed in an earlier stage is unknown to the incremental global route, which reroutes only the
-# nets that change in its own session: a reconnect of the same pins left u_front.line_words[93] with its old local
-# guides, and the detailed router took it across an SRAM on Metal5. Each such net is therefore made again under its
-# own name, with its pins, type and rule, inside the incremental session.
-# The incremental global route also gives new guides to untouched nets where it finds the new ones crowd them (897
-# release 1.1 nets in the first route of the ECO), and the detailed router then rips up their wiring to follow the
-# new guides, one register-file net round an SRAM row (0.063 to 0.489 pF). Every net that the ECO does not change
-# therefore gets its own guides back before the detailed route.
+# The incremental global route takes as changed only the nets that change in its own session, so a net whose pins
+# changed in an earlier stage kept its old local guides (the detailed router then took u_front.line_words[93] across an
+# SRAM on Metal5). Each such net is therefore made again under its own name, with its pins, type and rule, inside the
+# session. That global route also reroutes untouched nets that the new ones crowd and destroys their wiring (897
+# release 1.1 nets in one probe), and the detailed router then routes them afresh, so the wiring of every net that
+# the ECO does not change is kept aside while it runs and comes back with the net's own guides.
 proc ::reroute {block touched} {
   set guides [net_guides $block]
+  set kept [detach_wiring $block $touched]
   global_route -start_incremental
   set renewed [dict create]
   dict for {name net} $touched {
@@ -61,10 +60,38 @@ proc ::reroute {block touched} {
   }
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  attach_wiring $kept
   restore_guides $block $guides $renewed
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter 64 -verbose 1
   return $renewed
+}
+
+# The incremental global route destroys the wiring of each net that it reroutes, untouched ones too, so the wiring
+# of every net that the ECO does not change is kept aside while it runs.
+proc ::detach_wiring {block touched} {
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    $wire detach
+    lappend kept [list $net $wire]
+  }
+  return $kept
+}
+
+proc ::attach_wiring {kept} {
+  foreach entry $kept {
+    lassign $entry net wire
+    set old [$net getWire]
+    if {$old ne "NULL"} {
+      odb::dbWire_destroy $old
+    }
+    $wire attach $net
+  }
+  utl::info FLW 1052 "[llength $kept] untouched nets keep their wiring"
 }
 
 proc ::guide_list {net} {

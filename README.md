@@ -121,8 +121,8 @@ Done and run:
   around the kit's behavioural SRAM core, the `A_BIST_EN` assertion);
 - the patched bench passes its twelve runs on the patched RTL (and in CI),
   with coverage of 99.7% of lines and 98.5% of branches and mutants 28 of 30
-  and 17 of 20 (five survivors, all in release 1.1's logic, without a better
-  test yet), and on the synthesized netlist from three random starts and from
+  and 17 of 20 (the five survivors are release 1.1's own, listed with their
+  reasons in the verification document), and on the synthesized netlist from three random starts and from
   all ones; each injected fault sets only its own buffer's FAIL bit, and the
   test takes 11,268 cycles as specified;
 - the ECO flow (flow/eco.mk), from the patched synthesis to GDS, whose
@@ -142,21 +142,23 @@ What was not run):
   from it and the release run are still to come, and none of the release 1.2
   targets (every release 1.1 row held, idle at most 11% and 4.5 mW, insertion
   at most 2.66 ns, the LEF equal to release 1.1's) has a figure yet;
-- the detailed router moves release 1.1 wires next to the new ones at the
-  crowded SRAM pin edges: in the fourth ECO route this cost g_buffer[1]
-  `A_DIN[11]` 0.16 ns of fast hold (+0.140 to -0.022 ns) before repair, which
-  the specification's rule for the ECO (not to spend release 1.1's margins on
-  paths that it does not touch) does not allow. The repair now mends such
-  paths, but the cure is to hold the untouched wiring while the new nets are
-  routed. A scratch try that held every untouched net stalled at about 1,500
-  Metal2 violations at the new pins, so the wiring must be freed near them
-  (record ECO 1);
-- the fifth ECO route, with the engine's logic kept together, finished its
-  first detailed route after about 20 router iterations (1 h 50 min on 8
-  threads, the count falling from 22,846 to one or none), but its database
-  was deleted before the repair stage by a fault of the ECO's make rules
-  (stage hashes read out of order, since fixed), so the repair stage with the
-  status registers' clock offsets has not run.
+- the route stage is being reworked for its collateral on release 1.1
+  (record ECO 1, sections Fifth route, run again, and after). The fifth
+  route, run again to its end, missed release 1.1 rows that no repair of
+  the ECO's own paths restores: g_buffer[1]'s SRAM clock lead fell to
+  0.130 ns (0.3 +- 0.1 ns), a release 1.1 register-file net went from 0.063
+  to 0.489 pF round an SRAM row, and 2,309 release 1.1 nets came back with
+  other wiring. Three causes were found and fixed in the flow: the insert
+  stage swept the clock tree's 407 dummy loads, the route stage took all
+  Metal5 capacity over the SRAMs from the global route, which then rerouted
+  release 1.1 nets round them, and the incremental global route destroys the
+  wiring of the untouched nets that it reroutes. The route stage now keeps
+  that wiring aside. Routes with these fixes had not finished their first
+  detailed route when they were stopped, so no repair, final
+  stage or sign-off has run on them;
+- the ECO's own cone of `s_axis_tready` misses setup by 2.43 ns before
+  repair (25 gates of the smallest sizes from synthesis); the repair stage,
+  which sizes it, has not run yet.
 
 ## Status
 
