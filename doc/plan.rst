@@ -764,9 +764,11 @@ cell away from the changed cones held by dont_touch. The incremental global
 route reroutes only nets that change in its own session, so the route stage
 makes each touched net again, with its pins, type and rule, inside that
 session. That global route also reroutes untouched nets where the new ones
-crowd them and destroys their wiring, so the wiring of each net that the ECO
-does not change is kept aside while it runs, and put back with the net's own
-guides before the detailed route. Release 1.1 wires next to the new ones can still
+crowd them and destroys their wiring, so the wiring of each clock net that
+the ECO does not change is kept aside while it runs, and put back with the
+net's own guides before the detailed route. Signal nets are left to it,
+because with all wiring kept the detailed router found too little room at
+the new pins. Release 1.1 wires next to the new ones can still
 move where the SRAM pin edges are crowded, so timing is repaired on every
 path after routing. The setup margin (0.1 ns) stays under release 1.1's worst
 setup slack (+0.397 ns), so a path that the router left alone keeps its

@@ -28,8 +28,9 @@ proc ::hold_release_1_1 {block added touched hold} {
 # changed in an earlier stage kept its old local guides (the detailed router then took u_front.line_words[93] across an
 # SRAM on Metal5). Each such net is therefore made again under its own name, with its pins, type and rule, inside the
 # session. That global route also reroutes untouched nets that the new ones crowd and destroys their wiring (897
-# release 1.1 nets in one probe), and the detailed router then routes them afresh, so the wiring of every net that
-# the ECO does not change is kept aside while it runs and comes back with the net's own guides.
+# release 1.1 nets in one probe, 97 of them clock nets), and the detailed router then routes them afresh. The wiring
+# of each clock net that the ECO does not change is therefore kept aside while it runs and comes back with the net's
+# own guides. Signal nets are left to it: with all wiring kept, the detailed router stalled at about 2,200 violations.
 proc ::reroute {block touched} {
   set guides [net_guides $block]
   set kept [detach_wiring $block $touched]
@@ -67,13 +68,11 @@ proc ::reroute {block touched} {
   return $renewed
 }
 
-# The incremental global route destroys the wiring of each net that it reroutes, untouched ones too, so the wiring
-# of every net that the ECO does not change is kept aside while it runs.
 proc ::detach_wiring {block touched} {
   set kept {}
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] ne "CLOCK"} {
       continue
     }
     $wire detach

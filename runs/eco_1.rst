@@ -162,7 +162,7 @@ Fifth route, run again
 
 The fifth route ran again from the same clocked database on 8 threads and
 repeated the earlier run's counts exactly (22,846 violations after the first
-iteration, 40 for four iterations, then 157), ending after 23 iterations with
+iteration, 40 for four iterations, then 157), ending with
 one Metal5 short between a new net and the VSS strap at (610.3, 473.6) um.
 The stage took 2 h 20 min, sharing the machine with a second route. Its
 database was extracted with the flow's rules and sign-off's corner scaling
@@ -219,11 +219,61 @@ release 1.1 at the slow corner. The sweep now takes only cells that lose
 their last load to the patch, and keeps the cells that release 1.1 left
 without a load.
 
+Routes with release 1.1's wiring kept
+-------------------------------------
+
+A probe of the route stage's global route alone, on the earlier insert and
+without the Metal5 adjustment, found 897 untouched release 1.1 nets (97 of
+them clock nets) with new guides after ``global_route -end_incremental``, and
+every one of them had lost its wiring: the incremental global route destroys
+the wiring of each net that it reroutes, and the detailed router then routes
+it afresh. Restoring the old guides after the global route could not help,
+since the wiring was already gone. Detaching the wiring of every net that the
+ECO does not change before the global route starts, and attaching it again
+with the net's own guides before the detailed route, kept it: the global
+route then changed the guides of no untouched net, and all 49,701 untouched
+nets entered the detailed route with their release 1.1 wiring.
+
+Three routes ran on the clocked database of the corrected insert stage, on
+8 threads each, two at a time, all without the Metal5 adjustment: one with
+all untouched wiring kept, one that also held the 1,887 untouched clock nets
+as special wiring during the detailed route, and one that kept only the
+clock nets' wiring through the global route and left signal nets to it.
+Violations after each router iteration:
+
+============================ ==============================================
+route                        violations after iterations 0, 1, 2, ...
+============================ ==============================================
+all wiring kept              23,772, 11,179, 10,622, 3,083, 2,377, 2,234,
+                             2,187, stopped in the eighth
+all wiring kept, clocks      23,191, 11,373, 10,844, 2,928, 2,488, 2,454,
+held                         2,314, 2,278, stopped in the ninth
+clock wiring kept            18,797, 7,977, 7,435, stopped in the fourth
+fifth route (for reference)  22,846, 7,471, 6,956, 1,191, 734, 675, 345,
+                             333, 333, 189, 97, 65, 65, 40 (four times),
+                             157, 1, 1, 1
+============================ ==============================================
+
+Keeping all of release 1.1's wiring made the detailed router converge
+slowly, with the clocks held or not: the count flattened at about 2,200 to
+2,300 from the fifth iteration on, where the fifth route had reached 345,
+and each iteration took 10 to 20 minutes with few threads busy. Most of the
+remaining violations were Metal1 and Metal2 shorts and spacing at the new
+cells' pins in the dense rows, where the kept wiring leaves the router little
+room. Keeping only the clock nets' wiring through the global route, and
+letting it reroute signal nets as before, started like the fifth route
+(18,797, 7,977 and 7,435 after the first three iterations, against 22,846,
+7,471 and 6,956),
+and keeps the clock branches, whose moves no repair of data paths can undo.
+The route stage now does that. None of these routes has run to its end, so
+their collateral on release 1.1 is not measured yet.
+
 Checks on the ECO's placed database
 -----------------------------------
 
 Two checks ran on ``eco_4_clock.odb``, the placed, stitched and clocked ECO
-database before routing, at the end of the session:
+database before routing, first with the earlier insert stage and again with
+the corrected one (dummy loads kept), with the same outcome:
 
 * ``signoff run signoff/hoverla_shp_memtest.toml --only equiv`` with the
   results folder pointed at a copy of that database: PASS, 6 of 6 items, the
@@ -237,8 +287,9 @@ database before routing, at the end of the session:
 What was not run
 ----------------
 
-No ECO database reached the final stage in this session, so none of the
-following has run on a routed ECO: ``signoff run
+No ECO database has reached the repair stage with the corrected insert and
+route stages, and none has reached the final stage, so none of the following
+has run on a routed ECO: ``signoff run
 signoff/hoverla_shp_memtest.toml`` beyond its lock, design and bench checks
 (which pass, also in CI) and the equivalence above, gate-level simulation of
 the ECO netlist, the frozen check, DRC, LVS, the project's own scripts

@@ -39,6 +39,10 @@ route_13    route     0       0       0.076     0.018     0        0     830,772
 release_11  route     0       0       0.268     0.079     0        0     831,218  2.501    release 1.1
 eco_1       ECO route -9.694  -75.6   --        -0.076    0        0     --       --       4th try, before repair
 eco_1       ECO route --      --      --        --        --       0-1   --       --       5th try, database lost
+eco_1       ECO route -2.430  --      --        -0.155    --       1     --       2.578    5th try again
+eco_1       ECO route --      --      --        --        --       2,187 --       --       wiring kept, stopped
+eco_1       ECO route --      --      --        --        --       2,278 --       --       clocks held, stopped
+eco_1       ECO route --      --      --        --        --       7,435 --       --       clock wiring kept
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -123,5 +127,10 @@ sign-off-like extraction of its first routed database at the fast corner
 (hold, on an SRAM test input before hold repair); its router count is that of
 the first route. The fifth try's first route ended with one violation or
 none after about 20 iterations; its database and log were deleted by a fault
-of the ECO's make rules before the repair stage ran.
+of the ECO's make rules before the repair stage ran. It was run again to its
+end, and its figures are the flow's extraction of its routed database before
+repair, at the slow corner for setup and the fast corner for hold, with the
+own insertion delay script's latest clock pin. The three later routes ran on
+the corrected insert stage and were stopped before their first detailed
+route converged; their router count is the last one reached.
 

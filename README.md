@@ -153,9 +153,10 @@ What was not run):
   Metal5 capacity over the SRAMs from the global route, which then rerouted
   release 1.1 nets round them, and the incremental global route destroys the
   wiring of the untouched nets that it reroutes. The route stage now keeps
-  that wiring aside. Routes with these fixes had not finished their first
-  detailed route when they were stopped, so no repair, final
-  stage or sign-off has run on them;
+  the untouched clock nets' wiring aside through the global route (keeping
+  all wiring stalled the detailed router at about 2,200 violations). No
+  route with these fixes has finished its first detailed route yet, so no
+  repair, final stage or sign-off has run on them;
 - the ECO's own cone of `s_axis_tready` misses setup by 2.43 ns before
   repair (25 gates of the smallest sizes from synthesis); the repair stage,
   which sizes it, has not run yet.
