@@ -57,7 +57,9 @@ late. It is low:
   right edge), for pixels of the open frame only. A beat to be discarded, or
   a start-of-frame beat for the one-entry register, may be accepted in those
   clocks;
-* while a short line is being completed (see Stream errors);
+* while a short line is being completed (see Stream errors), for pixels of
+  the open frame only. On the last line of a frame, a beat to be discarded or
+  a start-of-frame beat for the one-entry register may be accepted;
 * while a start-of-frame beat waits for the previous frame to drain;
 * while a memory self-test runs (``MEMTEST.BUSY``), from the clock edge that
   starts it;
@@ -76,7 +78,8 @@ the pipeline drain. A start-of-frame beat that arrives before then is accepted
 into a one-entry register, after which ``s_axis_tready`` stays low until the
 frame can start. A source that cannot pause therefore needs at least
 (``COARSE_ROWS`` - 1) / 2 line periods plus 64 clocks of vertical blanking,
-which is 2 line periods plus 64 clocks for this design.
+counted from the frame's last pixel, which is 2 line periods plus 64 clocks for
+this design.
 A beat without TUSER that arrives between frames is discarded with
 ``s_axis_tready`` high.
 
@@ -91,7 +94,12 @@ status bit   input case                       outcome
 ============ ================================ =====================================
 SHORT_LINE   TLAST on pixel x < ``WIDTH`` - 1 the line is completed by repeating
                                               pixel x, one per clock, with
-                                              ``s_axis_tready`` low
+                                              ``s_axis_tready`` low for pixels
+                                              of the open frame. On the last
+                                              line of a frame, a beat to be
+                                              discarded or a start-of-frame
+                                              beat for the one-entry register
+                                              may be accepted
 LONG_LINE    a beat at x >= ``WIDTH`` within  the line ends after ``WIDTH``
              a line                           pixels, and beats up to and
                                               including the next TLAST are
@@ -103,9 +111,14 @@ SHORT_FRAME  TUSER on a beat while fewer than that beat and every later beat are
                                               completed as a short line, the
                                               missing lines repeat the last line
                                               at the line period, then the
-                                              frame ends as usual. The first
-                                              TUSER beat after the pipeline has
-                                              drained starts the next frame
+                                              frame ends as usual. The
+                                              pipeline has drained once the cut
+                                              frame's last pixel has entered
+                                              the output FIFO, 2 clocks before
+                                              it can leave. The first TUSER
+                                              beat accepted after that starts
+                                              the next frame; one accepted
+                                              earlier is discarded
 UNFRAMED     a beat without TUSER while no    the beat is discarded with
              frame is open                    ``s_axis_tready`` high
 ============ ================================ =====================================
@@ -122,6 +135,12 @@ frame, the beats that follow are discarded as LONG_LINE until a TLAST or a
 TUSER. The input of a short frame is discarded rather than held, so
 that a sensor that cannot pause loses at most the one frame that follows the
 fault.
+
+A status bit is visible to a ``STATUS`` read accepted 3 or more ``pix_clk``
+cycles after the edge that accepts the beat that causes it. For a
+start-of-frame beat that waits in the one-entry register, whose frame's
+``WIDTH`` is known only once the frame's active set is loaded, the count
+starts at the edge at which that set is loaded.
 
 Pixel output
 ------------
@@ -141,11 +160,14 @@ the clock edges at which the respective handshakes complete. For the rows whose
 source line is a flush line or a repeated line, the acceptance time is the
 line start plus x, and each such line starts one line period after the previous
 line start. The line period is the number of clocks between the last two line
-starts accepted in the frame, or ``WIDTH`` + 3 where the frame had fewer than
-two. It is counted in 16 bits and saturates at 65,535. A line start is the
-acceptance of the line's first beat, so for the first line of a frame whose
-first beat waited in the one-entry register it is the edge that accepted it
-into that register. A flush line that starts late, for lack of output credit,
+starts in the frame, or ``WIDTH`` + 3 where the frame had fewer than two. It is
+counted in 16 bits and saturates at 65,535. A line start is the acceptance of
+the line's first beat, except for the first line of a frame: that line starts
+at the first clock edge, from the acceptance of the frame's first beat on,
+after which ``s_axis_tready`` is high. When the frame starts at once, that is
+the acceptance itself. When the first beat waited in the one-entry register,
+it is the edge at which the ready returns, so that the period is the source's
+own and does not contain the wait for the previous frame's drain. A flush line that starts late, for lack of output credit,
 is followed by the next one a line period after its actual start. The first
 repeated line of a short frame starts one line period after the previous line
 start or one clock after the cutting TUSER beat was accepted, whichever is
@@ -169,7 +191,9 @@ case                                outcome
 write to a read-write register      bytes with ``WSTRB`` set are written,
                                     response OKAY
 write to ``STATUS``                 bits set in bytes with ``WSTRB`` set are
-                                    cleared, response OKAY
+                                    cleared one ``pix_clk`` cycle after the
+                                    ``cfg_clk`` edge that completes the AW and
+                                    W handshake, response OKAY
 write to a read-only register       ignored, response OKAY
 write or read to an unmapped        write ignored, read data 0, response SLVERR
 address
@@ -210,10 +234,11 @@ first beat enters the pipeline. That happens one clock after the beat is
 accepted when the block is idle, or later when the beat waited for the previous
 frame to drain.
 
-* A write whose handshake completes no later than the clock edge that accepts
-  a frame's first beat applies to that frame.
-* A write whose handshake comes after that edge but before the frame's first
-  output beat may or may not apply to that frame; the order is free.
+* A write whose AW and W handshake completes no later than the clock edge that
+  accepts a frame's first beat applies to that frame.
+* A write whose AW and W handshake comes after that edge but before the
+  frame's first output beat may or may not apply to that frame; the order is
+  free.
 * A later write applies to the next frame.
 
 While ``CTRL.UPDATE_HOLD`` is 1 at the load, the load is skipped and the frame
@@ -249,7 +274,8 @@ offset  name               access fields
 0x050   SMOOTH             RW     [1:0] fine, [5:4] mid, [9:8] coarse
 0x054   MARGIN             RW     [9:0]
 0x060   MEMTEST            CMD    write [0] START; read [0] BUSY, [1] DONE,
-                                  [2] REFUSED, [11:8] FAIL
+                                  [2] REFUSED, [``COARSE_ROWS`` + 6:8] FAIL,
+                                  bit n for line buffer n
 0x100   KNOTS              RW     curve n = 3 * class + band at 0x100 + 0x10 * n,
                                   three words each: word 0 holds knots 0 to 3,
                                   word 1 knots 4 to 7 (byte j holds knot
@@ -258,7 +284,14 @@ offset  name               access fields
 
 ``CMD`` marks a command register: a write acts at once and is not stored, and
 a read returns status. Version 0x01 of the ID is release 1.1, which has no
-``MEMTEST`` register (0x060 unmapped).
+``MEMTEST`` register (0x060 unmapped). Release 1.1 also differs from this
+specification in three points of the stream input. It counts a frame's first
+line from the acceptance of its first beat, so that a wait in the one-entry
+register enters the line period of a two-line frame and of a frame cut after
+its second line. It sets UNFRAMED for beats of a cutting frame that arrive
+after the cut frame has drained. It raises SHORT_LINE with the first repeat
+column, which waits for output credit, so that a ``STATUS`` clear between the
+TLAST beat and that column leaves the bit set afterwards.
 
 Classes are flat (0), texture (1) and edge (2). Bands are fine (0), mid (1)
 and coarse (2). The knot words run from 0x100 to 0x188, and offset 0x10 * n +
@@ -305,16 +338,18 @@ The self-test writes and reads every bit of the four line-buffer SRAMs through
 their test ports and reports a fault per SRAM. It is meant for production test
 and for the camera's power-on self-test, between frames.
 
-===== ======== ====== ===============================================================
-bit   name     access meaning
-===== ======== ====== ===============================================================
-0     START    W      write 1 to start a test
-0     BUSY     R      a test is running
-1     DONE     R      the last accepted test has completed
-2     REFUSED  R      a START was refused since the last accepted START
-11:8  FAIL     R      bit n is set when line buffer n read a wrong value; final once
-                      DONE is 1
-===== ======== ====== ===============================================================
+====================== ======== ====== ================================================
+bit                    name     access meaning
+====================== ======== ====== ================================================
+0                      START    W      write 1 to start a test
+0                      BUSY     R      a test is running
+1                      DONE     R      the last accepted test has completed
+2                      REFUSED  R      a START was refused since the last accepted
+                                       START
+``COARSE_ROWS`` + 6:8  FAIL     R      bit n of the field is set when line buffer n
+                                       read a wrong value; final once DONE is 1.
+                                       Bits 11:8 in this design
+====================== ======== ====== ================================================
 
 A write of 1 to bit 0 with ``WSTRB[0]`` set is a START. It acts at once and does
 not wait for a start of frame. Other bits and other byte lanes of the write are
@@ -329,8 +364,9 @@ REFUSED is set, nothing else changes, and a running test goes on.
 
 A test takes exactly 11,268 ``pix_clk`` cycles from the edge that accepts START
 to the edge that clears BUSY and sets DONE, about 90.1 us at 125 MHz. Because
-START reaches the pixel domain one ``pix_clk`` cycle after a ``cfg_clk`` edge,
-DONE sets between two ``cfg_clk`` edges. FAIL bits
+START reaches the pixel domain one ``pix_clk`` cycle after the ``cfg_clk`` edge
+that completes the write's AW and W handshake, DONE sets between two
+``cfg_clk`` edges. FAIL bits
 may set while the test runs and hold the final result once DONE reads 1. A read
 never returns BUSY and DONE both set. DONE, REFUSED and FAIL hold until the
 next accepted START or a ``pix_rst_n`` pulse.

@@ -137,10 +137,12 @@ checked at 0 and at 1.
 
 In case periods the tall frames make every bit of the line counter matter.
 In the two-line frames each start of frame arrives while the previous frame
-still makes its flush lines, so it waits in the one-entry register, and the
-measured line period includes the wait. The periods grow from frame to frame,
-from 5 clocks to several hundred, which gives the flush lines odd, even and
-long periods. The run prints them.
+still makes its flush lines, so it waits in the one-entry register. Release
+1.1 counts that wait into the measured line period, so the periods grow from
+frame to frame, from 5 clocks to several hundred, which gives the flush lines
+odd, even and long periods. Release 1.2 counts the first line from the edge at
+which the ready returns, so its periods stay at the source's own (8 and 9
+clocks). The run prints them.
 
 Runs
 ----
@@ -371,7 +373,8 @@ Memory self-test bench
 Release 1.2's bench is the frozen bench with eco/tb.patch applied to its copy
 under build/eco/src, and the ECO's sign-off configuration runs it on the
 patched RTL and on both netlists. It keeps the twelve runs and their names
-and adds the self-test cases to them. The sensor and idle runs are unchanged,
+and adds the self-test cases and the cases of the stream input's repairs to
+them. The sensor and idle runs are unchanged,
 so power activity comes from the same workloads.
 
 =============== ==============================================================
@@ -397,6 +400,37 @@ edges           faults in bits 63:60 (FAIL 0110) and a frame after
 axi             ID 0x02, ``MEMTEST`` reset value, writes without START, START
                 with every bit written, START while BUSY, reads next to DONE
 =============== ==============================================================
+
+The patch also adds three cases of the stream input, each of which fails on
+release 1.1's RTL and passes on release 1.2's:
+
+=============== ==============================================================
+run             stream input cases
+=============== ==============================================================
+sizes           ten 64 x 2 frames, each line on consecutive clocks with 8
+                idle clocks, 2 line periods plus 64 clocks from each frame's
+                last pixel to the next start of frame, and ``m_axis_tready``
+                low for 204 clocks through frame 3's flush lines; frame 4 may
+                wait, and no later frame may meet ``s_axis_tready`` low
+                (release 1.1 holds frames 4 to 10 back for 111, 115, 185,
+                325, 605, 1,165 and 2,285 clocks)
+errors          an 8 x 4 frame cut after two lines by 5 beats of the next
+                frame, whose 6 further beats without TUSER come after the cut
+                frame's output has left: they meet ``s_axis_tready`` high and
+                ``STATUS`` reads 0x4 (release 1.1: 0xC)
+errors          a 16 x 8 frame whose line 6 ends with TLAST on x = 5, with
+                the output stalled from 8 to 40 clocks before that beat is
+                offered (33 runs) and ``STATUS`` cleared 60 clocks into the
+                stall: where the TLAST beat was accepted before the clear,
+                ``STATUS`` reads 0 after the clear and 300 clocks after the
+                stall ends (release 1.1 reads 0x1); at least one run must
+                have its TLAST beat accepted before the clear
+=============== ==============================================================
+
+The bench takes the start of a frame's first line as the interface
+specification defines it: the first edge, from the acceptance of the frame's
+first beat on, after which ``s_axis_tready`` is high. It uses that start for
+the line period of two-line frames and the times of their flush lines.
 
 Every complete test is checked for its length (11,268 clocks from the
 accepting edge to DONE, printed as ``FIGURE memtest_cycles``), 5,632 reads and

@@ -691,7 +691,59 @@ diff -ruN a/rtl/shp_stream_in.sv b/rtl/shp_stream_in.sv
  );
  
    localparam int BUFFERS = COARSE_ROWS - 1;
-@@ -423,7 +426,10 @@
+@@ -76,6 +79,7 @@
+   logic [BUFFER_BITS-1:0] last_buffer;
+   logic [1:0]             line_starts;
+   logic [15:0]            line_clock;
++  logic                   start_pending;
+   logic [15:0]            line_period;
+   logic [15:0]            beat_age;
+   logic [DRAIN_BITS-1:0]  drain_count;
+@@ -104,6 +108,7 @@
+   logic [BUFFER_BITS-1:0] last_buffer_next;
+   logic [1:0]             line_starts_next;
+   logic [15:0]            line_clock_next;
++  logic                   start_pending_next;
+   logic [DRAIN_BITS-1:0]  drain_count_next;
+ 
+   // geometry
+@@ -278,10 +283,10 @@
+       line_starts_next = line_starts[1] ? line_starts : line_starts + 2'd1;
+     end
+ 
++    // A discard after a SHORT_FRAME lasts until the next frame starts.
+     if (mode == MODE_DRAIN) begin
+       if (drain_count == '0) begin
+         mode_next = MODE_IDLE;
+-        discarding_next = 1'b0;
+       end else begin
+         drain_count_next = drain_count - 1'b1;
+       end
+@@ -307,11 +312,19 @@
+     end
+   end
+ 
+-  // The clock counts from the last accepted line start. A beat that waited
+-  // in the input register carries its age, so the period is measured between
+-  // acceptances and not between issues.
++  // The clock counts from the last line start. A beat that waited in the
++  // input register carries its age, so the period is measured between
++  // acceptances and not between issues. The first line of a frame starts at
++  // the first edge, from the frame's start on, after which s_axis_tready is
++  // high: the edge that accepted its first beat when the frame starts at once,
++  // or the edge at which the ready returns after that beat waited, so that a
++  // wait for the previous frame's drain is not counted into the period.
++  assign start_pending_next = (frame_start || start_pending) && !s_axis_tready;
++
+   always_comb begin
+-    if (frame_start || line_begins) begin
++    if ((frame_start || start_pending) && s_axis_tready) begin
++      line_clock_next = 16'd1;
++    end else if (line_begins) begin
+       line_clock_next = beat_age;
+     end else if (fill_issue && column == 12'd0) begin
+       line_clock_next = 16'd1;
+@@ -423,7 +436,10 @@
  
    assign credit_spare = credit - {5'd0, issue && take};
    assign room = !beat_valid_next || beat_promised_next || frame_start_next;
@@ -703,3 +755,32 @@ diff -ruN a/rtl/shp_stream_in.sv b/rtl/shp_stream_in.sv
  
    // control registers, ungated
    always_ff @(posedge clk or negedge rst_n) begin
+@@ -446,6 +462,7 @@
+       last_buffer <= '0;
+       line_starts <= '0;
+       line_clock <= '0;
++      start_pending <= 1'b0;
+       drain_count <= '0;
+       beat_valid <= 1'b0;
+       beat_user <= 1'b0;
+@@ -475,6 +492,7 @@
+       last_buffer <= last_buffer_next;
+       line_starts <= line_starts_next;
+       line_clock <= line_clock_next;
++      start_pending <= start_pending_next;
+       drain_count <= drain_count_next;
+       beat_valid <= beat_valid_next;
+       beat_user <= beat_user_next;
+@@ -488,7 +506,11 @@
+       credit <= credit - {5'd0, issue && take} + {5'd0, output_pop};
+       s_axis_tready <= tready_next;
+       column_valid <= issue;
+-      status_events[0] <= repeat_issue && tlast_seen && !repeating;
++      // SHORT_LINE when the TLAST beat is issued, or for TLAST on the first
++      // beat of a frame, whose width is known only once the frame has loaded,
++      // with the first repeat column, which follows at once
++      status_events[0] <= (beat_issue && beat_last && next_short)
++                          || (repeat_issue && tlast_seen && !repeating && line == 11'd0 && column == 12'd1);
+       status_events[1] <= discard_long;
+       status_events[2] <= short_frame;
+       status_events[3] <= discard_unframed;

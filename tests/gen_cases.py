@@ -357,7 +357,8 @@ def case_periods():
         case.frame(scene(case.rng, width, height))
 
     # two-line frames back to back, so each start of frame waits for the
-    # previous drain and the period of its flush lines includes the wait
+    # previous drain; release 1.1 counts that wait into the period of the
+    # flush lines, release 1.2 does not
     for width in (5, 6):
         case.drain()
         case.size(width, 2)
