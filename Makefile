@@ -17,12 +17,12 @@ TYP_LIBERTY = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/RM_IH
 
 .PHONY: ci model-test bench function early gated-flops reset-x checks-selftest \
 	insertion-delay idle-power current-density scan-shift signoff timing-check built-selftest views-check stage-checks \
-	signoff-1-1 checks-1-1 signoff-memtest checks-memtest
+	signoff-1-1 checks-1-1 signoff-memtest checks-memtest built-selftest-memtest
 
 GATED_FLOPS = DATABASE=$(FLOW_PLACED) LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl
 
 include flow/flow.mk
-include flow/eco.mk
+include flow/memtest.mk
 
 # reference model and generated cases
 model-test:
@@ -59,7 +59,7 @@ current-density: place
 scan-shift: place
 	scripts/scan_shift.sh $(FLOW_PLACED) $(FLOW_REPORTS)/scan_chains.rpt $(CHECKS)/scan_shift
 
-ci: model-test function place flow-check flow-selftest early gated-flops reset-x insertion-delay current-density scan-shift idle-power checks-selftest eco-bench
+ci: model-test function place flow-check flow-selftest early gated-flops reset-x insertion-delay current-density scan-shift idle-power checks-selftest memtest-bench
 
 # the whole sign-off on the final design, then the measurements that signoff does not make
 timing-check: final
@@ -79,7 +79,7 @@ define final_checks
 	(cd $(6) && scripts/scan_shift.sh $(abspath $(1))/6_final.odb $(abspath $(4)) $(abspath $(3))/scan_shift_final) || rc=1; \
 	DATABASE=$(1)/6_final.odb LIBERTY="$(TYP_LIBERTY)" openroad -exit -no_init scripts/gated_flops.tcl || rc=1; \
 	(cd $(6) && scripts/reset_x_check.sh $(abspath $(1))/6_final.v $(abspath $(3))/reset_x_final) || rc=1; \
-	tclsh scripts/check_floorplan.tcl $(FLOW_PLACED) flow/config.mk || rc=1; \
+	tclsh scripts/check_floorplan.tcl $(1)/3_place.odb flow/config.mk || rc=1; \
 	for mode in func shift; do \
 	  for spef in slow_1p08V_125C fast_1p32V_m40C; do \
 	    log=$(3)/clock_slew_$${mode}_$${spef%%_*}.log; \
@@ -93,6 +93,12 @@ define final_checks
 	grep "^FAIL\|^PASS" $(3)/check_views.txt; grep -q "^PASS check_views" $(3)/check_views.txt || rc=1; \
 	NETLIST=$(1)/6_final.v SPEF=$(2)/parasitics/slow_1p08V_125C.spef \
 	  sta -no_init -no_splash -threads 2 -exit scripts/report_loops.tcl > $(3)/loops.rpt 2>&1 || rc=1; \
+	for spef in slow_1p08V_125C fast_1p32V_m40C; do \
+	  log=$(3)/crossing_skew_$${spef%%_*}.log; \
+	  NETLIST=$(1)/6_final.v SPEF=$(2)/parasitics/$$spef.spef CORNER=$${spef%%_*} \
+	    sta -no_init -no_splash -threads 2 -exit scripts/crossing_skew.tcl > $$log 2>&1 || rc=1; \
+	  grep "^FIGURE\|^FAIL\|^PASS" $$log; grep -q "^PASS crossing_skew" $$log || rc=1; \
+	done; \
 	grep -A3 "^== \|slack" $(3)/loops.rpt | grep "^==\|slack" || rc=1; \
 	exit $$rc
 endef
@@ -109,17 +115,17 @@ signoff-1-1: final $(FLOW_STAMPS)/handoff.done
 checks-1-1:
 	$(call final_checks,$(FLOW_RESULTS),$(SIGNOFF_OUT),$(CHECKS),$(FLOW_REPORTS)/scan_chains.rpt,$(HANDOFF_DIR),.)
 
-# release 1.2: the memory self-test ECO, its sign-off and the same measurements on its database, with the patched
-# testbenches
-signoff-memtest: eco-final eco-handoff
-	@rc=0; mkdir -p $(ECO_CHECKS); \
-	$(MAKE) --no-print-directory eco-frozen-check || rc=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || rc=1; \
+# release 1.2: its own layout of the patched RTL (flow/memtest.mk), its sign-off and the same measurements on its
+# database, with the patched testbenches
+signoff-memtest: memtest-final memtest-handoff
+	@rc=0; mkdir -p $(MEMTEST_CHECKS); \
+	$(SIGNOFF) run $(MEMTEST_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(MEMTEST_SIGNOFF_OUT) || rc=1; \
 	$(MAKE) --no-print-directory checks-memtest || rc=1; \
+	$(MAKE) --no-print-directory built-selftest-memtest || rc=1; \
 	exit $$rc
 
 checks-memtest:
-	$(call final_checks,$(ECO_RESULTS),$(ECO_SIGNOFF_OUT),$(ECO_CHECKS),$(ECO_REPORTS)/scan_chains.rpt,$(ECO_HANDOFF_DIR),$(ECO_SOURCES))
+	$(call final_checks,$(MEMTEST_RESULTS),$(MEMTEST_SIGNOFF_OUT),$(MEMTEST_CHECKS),$(MEMTEST_REPORTS)/scan_chains.rpt,$(MEMTEST_HANDOFF_DIR),$(MEMTEST_SOURCES))
 
 signoff:
 	@rc=0; \
@@ -131,16 +137,31 @@ signoff:
 views-check: $(FLOW_STAMPS)/handoff.done
 	python3 scripts/check_views.py $(HANDOFF_DIR) $(FINAL_ODB)
 
-# the checks that judge a built clock tree must reject their bad inputs on the final database
-built-selftest: final $(FLOW_STAMPS)/handoff.done
-	@$(foreach case,$(wildcard tests/cases/insertion_delay_built/*.sdc),$(call expect_failure,$(case),SDC=$(case) DATABASE=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl))
-	@$(foreach case,$(wildcard tests/cases/clock_slew/*.tcl),$(call expect_failure,$(case),EDIT=$(case) DATABASE=$(FINAL_ODB) \
-		SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl))
+# the checks that judge a built clock tree must reject their bad inputs on a final database: $(1) results folder,
+# $(2) sign-off folder, $(3) hand-off folder, $(4) checks folder, $(5) root of the sources whose testbenches the
+# simulations take
+define built_selftest
+	@$(foreach case,$(wildcard tests/cases/insertion_delay_built/*.sdc),$(call expect_failure,$(case),SDC=$(case) DATABASE=$(1)/6_final.odb openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl))
+	@$(foreach case,$(wildcard tests/cases/clock_slew/*.tcl),$(call expect_failure,$(case),EDIT=$(case) DATABASE=$(1)/6_final.odb \
+		SPEF=$(2)/parasitics/slow_1p08V_125C.spef openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl))
 	@$(foreach case,$(wildcard tests/cases/check_views/*),$(call expect_failure,$(case),python3 scripts/check_views.py \
-		$(HANDOFF_DIR) $(FINAL_ODB) --signoff-parasitics $(SIGNOFF_OUT)/parasitics --case $(case)))
-	@$(foreach case,$(wildcard tests/cases/idle_power/*.env),$(call expect_failure,$(case),env $$(sed 1d $(case)) \
-		SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v \
-		$(CHECKS)/idle_power_$(basename $(notdir $(case)))))
+		$(3) $(1)/6_final.odb --signoff-parasitics $(2)/parasitics --case $(case)))
+	@$(foreach case,$(wildcard tests/cases/idle_power/*.env),$(call expect_failure,$(case),(cd $(5) && env $$(sed 1d $(abspath $(case))) \
+		SPEF=$(abspath $(2))/parasitics/typ_1p20V_25C.spef scripts/idle_power.sh $(abspath $(1))/6_final.v \
+		$(abspath $(4))/idle_power_$(basename $(notdir $(case))))))
+	@$(foreach case,$(wildcard tests/cases/crossing_skew/*.tcl),$(call expect_failure,$(case),EDIT=$(case) \
+		NETLIST=$(1)/6_final.v SPEF=$(2)/parasitics/slow_1p08V_125C.spef CORNER=slow \
+		sta -no_init -no_splash -threads 2 -exit scripts/crossing_skew.tcl))
+	@$(foreach case,$(wildcard tests/cases/floorplan/*.tcl),$(call expect_failure,$(case),tclsh \
+		scripts/check_floorplan.tcl $(1)/3_place.odb flow/config.mk $(case)))
+endef
+
+built-selftest: final $(FLOW_STAMPS)/handoff.done
+	$(call built_selftest,$(FLOW_RESULTS),$(SIGNOFF_OUT),$(HANDOFF_DIR),$(CHECKS),.)
+
+built-selftest-memtest: memtest-final memtest-handoff
+	@mkdir -p $(MEMTEST_CHECKS)
+	$(call built_selftest,$(MEMTEST_RESULTS),$(MEMTEST_SIGNOFF_OUT),$(MEMTEST_HANDOFF_DIR),$(MEMTEST_CHECKS),$(MEMTEST_SOURCES))
 
 # idle power and insertion delay on the netlist and estimated wire parasitics that a stage writes (STAGE=4_cts or
 # STAGE=5_1_grt), against the release targets, to judge a clock tree before detailed routing. The estimates take the

@@ -51,10 +51,30 @@ clock        period    source
                        aligned with those of ``pix_clk``
 ============ ========= ==================================================================
 
-The two clocks are timed as synchronous inside the block. The chip must keep
-their rising edges aligned at the pins within the skew that its own timing of
-the divider allows, and must create ``cfg_clk`` as a generated clock of
-``pix_clk`` so that the paths between them are timed.
+The two clocks are timed as synchronous inside the block, with their rising
+edges aligned at the pins. Every path between them runs from register to
+register inside the block, and the Liberty models carry port arcs only, so a
+chip timed with those models sees no path between the two clocks. The chip
+must therefore keep the skew between the ``pix_clk`` and ``cfg_clk`` pins
+within what the block allows, or time the crossings flat with the delivered
+netlist and SPEF. A ``cfg_clk`` edge that arrives late at its pin eats the
+hold slack of the ``pix_clk`` to ``cfg_clk`` paths and the setup slack of the
+others; an early one does the reverse. The worst crossing slacks of release
+1.1's final database with sign-off's parasitics, func mode, 5% derate and the
+SDC's uncertainty (scripts/crossing_skew.tcl, which ``make signoff`` runs on
+each release; record Release 1.2 layout, section Release 1.1 rebuilt) give:
+
+======= ================================ ================================
+corner  ``cfg_clk`` may arrive early by  ``cfg_clk`` may arrive late by
+======= ================================ ================================
+slow    0.463 ns (hold, ``cfg_clk`` to   1.545 ns (hold, ``pix_clk`` to
+        ``pix_clk``)                     ``cfg_clk``)
+fast    0.131 ns (hold, ``cfg_clk`` to   0.493 ns (hold, ``pix_clk`` to
+        ``pix_clk``)                     ``cfg_clk``)
+======= ================================ ================================
+
+So the ``cfg_clk`` pin may lead the ``pix_clk`` pin by at most 0.131 ns and
+lag it by at most 0.493 ns, both at the fast corner.
 
 Insertion delay from the clock pin to the register and SRAM clock pins, with
 sign-off parasitics, the 5% late derate and the assumed ``sg13g2_buf_2`` at
@@ -194,8 +214,9 @@ Stream timing
 
 The block accepts one pixel per clock without a stall when each line of
 ``WIDTH`` pixels is followed by at least 3 idle clocks, and each frame by at
-least 2 line periods plus 64 clocks of vertical blanking. The sensor timing of
-the product (1,920 pixels in 2,000 clocks, 50 idle lines) meets both.
+least 2 line periods plus 64 clocks of vertical blanking, counted from the
+frame's last pixel. The sensor timing of the product (1,920 pixels in 2,000
+clocks, 50 idle lines) meets both.
 
 The output of pixel (x, y) leaves 22 clocks plus 2 lines after the input of
 pixel (x, y + 2), which is the delay that the chroma path must match.

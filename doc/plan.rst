@@ -164,9 +164,15 @@ last row at the column entry, so stale SRAM data from an earlier frame is never
 selected.
 
 Each flush line starts one input line period after the previous line start.
-The period is the number of clocks between the last two accepted line starts
-(first pixel of a line) of the frame, or ``WIDTH`` + 3 where fewer than two
-lines were accepted. The period counter runs ungated, so blanking longer than
+The period is the number of clocks between the last two line starts of the
+frame, or ``WIDTH`` + 3 where fewer than two lines were accepted. A line
+starts with the acceptance of its first pixel; the first line of a frame
+starts at the first edge, from that acceptance on, after which
+``s_axis_tready`` is high, so that a start of frame that waited for the
+previous frame's drain does not count its wait into the period (release 1.2;
+release 1.1 counts from the acceptance, and its two-line frames then lose the
+line rate after one output stall, interface specification, section Register
+map). The period counter runs ungated, so blanking longer than
 the pipeline does not stop it. A flush line that has no output credit when it
 is due starts as soon as credit returns.
 
@@ -703,12 +709,25 @@ Changes after the freeze:
   a keep attribute, so that every select net stays beside its multiplexers.
   Behaviour is unchanged: the bench passes all twelve runs and the mutant
   figures are the same.
-* Release 1.2 adds the memory self-test as an ECO (section Memory self-test
-  ECO). The frozen RTL is not edited: the change is a patch, eco/rtl.patch,
-  that make applies to a copy under build/eco/src.
+* Release 1.2 adds the memory self-test and three repairs of the stream
+  input. The frozen RTL is not edited: the change is a patch, eco/rtl.patch,
+  that make applies to a copy under build/eco/src, and the patched RTL is
+  laid out again by release 1.1's flow on release 1.1's floorplan (section
+  Memory self-test ECO).
 
 Memory self-test ECO
 --------------------
+
+Release 1.2 is not made by this ECO. Its route stage did not converge while
+it kept release 1.1's wiring (record ECO 1), and the repairs of the stream
+input widened the change, so release 1.2 is laid out again from the patched
+RTL by release 1.1's flow and settings, on release 1.1's floorplan, as the
+flow variant memtest (flow/memtest.mk). Sign-off's [frozen] check holds
+release 1.1's ports, pin shapes, pin order and outline, so that release 1.2's
+abstract takes release 1.1's place in the chip; the cells inside are placed
+and routed again. The ECO's scripts stay in the tree outside the build
+(flow/eco.mk, flow/eco_*.tcl, flow/eco_netlist.py, flow/eco_frozen.py) and
+ran as described below at commit fce2cce.
 
 Release 1.1's views were in chip integration when the self-test was added, so
 it is added to release 1.1's routed database without moving a port, a pin, the
@@ -775,4 +794,9 @@ setup slack (+0.397 ns), so a path that the router left alone keeps its
 cells, and the hold margin (0.08 ns) is that of release 1.1's own route
 repair, just above its worst fast hold slack (+0.079 ns). The repair stage
 reports every release 1.1 cell that it resized, and the final stage compares
-the ECO's cells and wires with release 1.1's (eco_changes.rpt).
+the ECO's cells and wires with release 1.1's (eco_changes.rpt). From the
+insert stage's list of removed cells and that comparison, flow/eco_frozen.py
+writes the [frozen] table of the ECO's sign-off configuration: each removed
+cell and each resized cell that legalisation shifted, with its reason, under
+the exceptions, and it fails without writing when a release 1.1 cell moved
+without being resized (make eco-selftest gives it such a report).

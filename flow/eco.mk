@@ -1,15 +1,21 @@
 # memory self-test ECO on release 1.1's final database
+#
+# Not part of the build: release 1.2 is laid out from the patched RTL by flow/memtest.mk. This file, the ECO's
+# scripts (flow/eco_*.tcl, eco_netlist.py, eco_frozen.py) and the generated [frozen] table of the ECO ran together
+# at commit fce2cce, whose make eco-final took the ECO to its route stage. They are kept for a later ECO on a
+# released database. Included beside the Makefile (make -f Makefile -f flow/eco.mk TARGET) its stages run on the
+# variant memtest_eco, and make eco-selftest checks flow/eco_frozen.py against its bad inputs.
 ECO_CONFIG := signoff/hoverla_shp_memtest.toml
 ECO_SOURCES := build/eco/src
-ECO_VARIANT := memtest
+ECO_VARIANT := memtest_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hoverla_shp/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/hoverla_shp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/hoverla_shp/$(ECO_VARIANT)
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_HANDOFF_DIR := build/handoff
-ECO_CHECKS := build/checks/memtest
-ECO_SIGNOFF_OUT := build/signoff/hoverla_shp_memtest
+ECO_HANDOFF_DIR := build/handoff_eco
+ECO_CHECKS := build/checks/memtest_eco
+ECO_SIGNOFF_OUT := build/signoff/hoverla_shp_eco
 
 .PHONY: eco-sources eco-synth eco-bench
 
@@ -172,20 +178,31 @@ $(ECO_STAMPS)/handoff.done: $(ECO_STAMPS)/handoff.hash $(ECO_STAMPS)/final.done
 
 .PHONY: eco-handoff
 eco-handoff: $(ECO_STAMPS)/handoff.done
-# release 1.2's views are the ECO's
-handoff: eco-handoff
 
 # the [frozen] table of the ECO's sign-off configuration, written from the lists of removed and changed cells;
 # the committed table must be the one that the ECO writes
 ECO_FROZEN := signoff/hoverla_shp_memtest.frozen.toml
 .PHONY: eco-frozen eco-frozen-check
 eco-frozen: eco-final
-	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_FROZEN) --changes $(ECO_REPORTS)/eco_changes.rpt
+	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_REPORTS)/eco_changes.rpt $(ECO_FROZEN)
 
 eco-frozen-check: eco-final
 	@mkdir -p $(ECO_CHECKS)
-	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_CHECKS)/frozen.toml \
-		--changes $(ECO_REPORTS)/eco_changes.rpt
+	python3 flow/eco_frozen.py $(ECO_REPORTS)/eco_removed_cells.txt $(ECO_REPORTS)/eco_changes.rpt \
+		$(ECO_CHECKS)/frozen.toml
 	@cmp -s $(ECO_CHECKS)/frozen.toml $(ECO_FROZEN) \
 		|| { echo "FAIL $(ECO_FROZEN) differs from the table that the ECO writes (make eco-frozen)"; exit 1; }
 	@echo "PASS $(ECO_FROZEN) is the table that the ECO writes"
+
+# the [frozen] table's writer against its bad inputs: a release 1.1 cell that moved without being resized, and a
+# report without its moved section
+.PHONY: eco-selftest
+eco-selftest:
+	@mkdir -p $(ECO_CHECKS)
+	python3 flow/eco_frozen.py tests/cases/eco_frozen/removed.txt tests/cases/eco_frozen/good.rpt $(ECO_CHECKS)/frozen_good.toml
+	@for case in moved_unresized no_moved_section; do \
+	  if python3 flow/eco_frozen.py tests/cases/eco_frozen/removed.txt tests/cases/eco_frozen/$$case.rpt \
+	    $(ECO_CHECKS)/frozen_bad.toml > /dev/null 2>&1; then \
+	    echo "FAIL eco_frozen accepted $$case.rpt"; exit 1; \
+	  else echo "ok   eco_frozen rejects $$case.rpt"; fi; \
+	done

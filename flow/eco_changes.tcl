@@ -75,7 +75,12 @@ dict for {name state} $eco_cells {
     lappend resized "$name $master $eco_master"
   }
   if {$location ne $eco_location || $orient ne $eco_orient} {
-    lappend moved "$name $location $eco_location"
+    # name, release 1.1's and the ECO's origin in um, and the ECO's orientation
+    set unit [expr {double([$eco_block getDbUnitsPerMicron])}]
+    lassign $location x y
+    lassign $eco_location eco_x eco_y
+    lappend moved [format "%s %.3f %.3f %.3f %.3f %s" $name [expr {$x / $unit}] [expr {$y / $unit}] \
+      [expr {$eco_x / $unit}] [expr {$eco_y / $unit}] $eco_orient]
   }
 }
 dict for {name state} $base_cells {

@@ -30,6 +30,8 @@ FINAL_INPUTS = flow/backend.mk
 HANDOFF_INPUTS = flow/backend.mk flow/handoff.tcl constraints/hoverla_shp_func.sdc constraints/hoverla_shp_shift.sdc \
 	scripts/idle_power.sh scripts/idle_power.tcl scripts/handoff_power.py scripts/handoff_manifest.py
 HANDOFF_DIR = build/handoff
+# the root of the sources whose testbenches the power simulation takes
+SOURCES_ROOT ?= .
 
 # a stage runs again when the hash of its inputs, its tools and the stage before it changes, or when its database is
 # gone. The hash file is rewritten only on a change, so make sees its date move only then.
@@ -123,15 +125,16 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 # views for integration, one corner in each session so that a view never mixes corners
 $(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.hash $(FLOW_STAMPS)/final.done
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(CHECKS)
 	@for step in views:slow shift:slow model_slow:slow model_fast:fast; do \
 		HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_STEP=$${step%:*} $(ORFS) CORNERS=$${step#*:} run \
 			RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff_$${step%:*} > /dev/null \
 			|| { tail -n 20 $(FLOW_LOGS)/7_handoff_$${step%:*}.log; exit 1; }; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hoverla_shp.gds
-	SPEF=$(HANDOFF_DIR)/hoverla_shp_typ.spef scripts/idle_power.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/idle_power_handoff \
-		> $(FLOW_LOGS)/7_handoff_power.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/7_handoff_power.log; exit 1; }
+	cd $(SOURCES_ROOT) && SPEF=$(abspath $(HANDOFF_DIR))/hoverla_shp_typ.spef scripts/idle_power.sh \
+		$(abspath $(FLOW_RESULTS))/6_final.v $(abspath $(CHECKS))/idle_power_handoff > $(abspath $(FLOW_LOGS))/7_handoff_power.log \
+		2>&1 || { tail -n 20 $(abspath $(FLOW_LOGS))/7_handoff_power.log; exit 1; }
 	python3 scripts/handoff_power.py $(CHECKS)/idle_power_handoff $(HANDOFF_DIR)/hoverla_shp_power.rpt
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(FLOW_STAMPS)/final.hash
 	cp $< $@

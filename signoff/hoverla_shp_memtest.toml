@@ -1,4 +1,4 @@
-include = ["signoff/hoverla_shp.limits.toml", "signoff/hoverla_shp_memtest.frozen.toml"]
+include = ["signoff/hoverla_shp.limits.toml"]
 name = "hoverla_shp_memtest"
 design = "eco/design.json"
 related_clocks = [["pix_clk", "cfg_clk"]]
@@ -52,3 +52,10 @@ reason = "input pixel bits [15:10] and address bits [1:0] are ignored by the int
 [[goal]]
 figure = "power_mw"
 max = 41.85
+
+# release 1.2 is laid out again on release 1.1's floorplan, so that its abstract drops into the chip in place of
+# release 1.1's: the ports, their shapes and order and the outline stay release 1.1's
+[frozen]
+start = "$frozen/6_final.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 replaces release 1.1 in the chip with the same abstract; the cells inside are placed and routed again"
