@@ -132,7 +132,11 @@ Memory self-test
 
 The memory self-test of release 1.2 and its ECO were reviewed the same way
 before the patch was written. Runs are those of the patched testbench, which
-the ECO's sign-off configuration runs on the RTL and on both netlists.
+release 1.2's sign-off configuration runs on the RTL and on both netlists.
+Release 1.2 is now laid out again from the patched RTL rather than by the ECO
+(plan, section Memory self-test ECO), so E2 applies to the ECO alone, which
+is kept outside the build, and the scripts named for E3 and E4 run on
+release 1.2's own database.
 
 .. list-table::
    :header-rows: 1

@@ -292,10 +292,10 @@ capture cycle. ``scan_out[i]`` is gated by ``scan_en`` and is 0 in
 functional operation. In ``test_mode`` every clock gate is opened by
 ``scan_en``, and the reset synchronizer outputs follow the reset pins.
 
-Release 1.2, which is not released yet, stitches the self-test's 45
-flip-flops into chains 1, 2, 4 and 5 (756, 768, 751 and 743 flip-flops,
-5,517 in all, in the ECO database of its latest scan stage), so its patterns
-take 769 cycles.
+Release 1.2, which is not released yet, is stitched again with its
+self-test's flip-flops: its first layout has six ``pix_clk`` chains of 750 to
+752 flip-flops and the two ``cfg_clk`` chains of 507 and 506 (5,518 in all),
+so its patterns take 753 cycles.
 
 The SRAMs are outside the chains. Release 1.1 writes them during a shift,
 since their enables come from registers in the chains, which is harmless

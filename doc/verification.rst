@@ -371,7 +371,7 @@ Memory self-test bench
 ----------------------
 
 Release 1.2's bench is the frozen bench with eco/tb.patch applied to its copy
-under build/eco/src, and the ECO's sign-off configuration runs it on the
+under build/eco/src, and release 1.2's sign-off configuration runs it on the
 patched RTL and on both netlists. It keeps the twelve runs and their names
 and adds the self-test cases and the cases of the stream input's repairs to
 them. The sensor and idle runs are unchanged,
@@ -462,7 +462,7 @@ address fault acts in one direction. The project's scan shift script runs the
 patched scan bench from the patched copy, which also checks that a shift
 leaves every SRAM word unchanged and no memory enable rises.
 
-Mutants drawn from the patched RTL by the ECO's sign-off configuration are
+Mutants drawn from the patched RTL by release 1.2's sign-off configuration are
 caught in the new unit and the changed ports. The five that survive are the
 ones of release 1.1 listed under Mutants above, with the same reasons: the
 top-row compare of ``shp_window``, ``read_command`` without its reset, and

@@ -43,6 +43,8 @@ eco_1       ECO route -2.430  --      --        -0.155    --       1     --     
 eco_1       ECO route --      --      --        --        --       2,187 --       --       wiring kept, stopped
 eco_1       ECO route --      --      --        --        --       2,278 --       --       clocks held, stopped
 eco_1       ECO route --      --      --        --        --       7,435 --       --       clock wiring kept
+rebuild_11  route     0       0       0.268     0.079     0        0     831,218  2.501    1.1 rebuilt, equal
+layout_12   route     0       0       0.194     0.050     0        0     847,965  2.455    release 1.2 layout
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -134,3 +136,11 @@ own insertion delay script's latest clock pin. The three later routes ran on
 the corrected insert stage and were stopped before their first detailed
 route converged; their router count is the last one reached.
 
+``rebuild_11`` is release 1.1 built again by ``make signoff-1-1`` on a new
+machine from this tree, whose release 1.1 flow files are those of
+``e723e71``; its sign-off figures equal the release run's (record
+``release_1_2_layout``). ``layout_12`` is release 1.2: the patched RTL
+through release 1.1's flow and floorplan (flow/memtest.mk), with sign-off's
+hold figures and the own insertion delay script's latest clock pin; its
+sign-off fails the transition limit on one net (record
+``release_1_2_layout``).

@@ -19,23 +19,26 @@ every own script passing; `signoff run --release` on the same build also
 ended in SIGNOFF PASS. Release 1.1 cuts the idle power of the clock network
 and meets its targets (Hoverla-SHP specification, section Idle power): idle
 10.47% of full load and 4.065 mW, sustained 38.838 mW, insertion delay
-2.501 ns at slow. Nothing is on the pending list. The record is
+2.501 ns at slow. Release 1.1's configuration has nothing pending. The record is
 [Release 1.1](runs/release_1_1.rst); the picture above is that run's final
-layout, and runs/signoff.csv holds that run's figures.
+layout, and runs/signoff.csv holds that run's figures. Built again from
+this tree on a new machine, it signs off with the same figures (record
+Release 1.2 layout, section Release 1.1 rebuilt).
 
 **Release 1.0 is commit `fc8648c`** (record [Release 1.0](runs/release_1.rst)),
 which stays buildable as it was. Its figures are in the second column of
 section Release 1.1 below.
 
-**Release 1.2, a memory self-test of the four line-buffer SRAMs, is in
-progress and not signed off.** It is added to release 1.1's routed database
-as a functional ECO (Hoverla-SHP specification, sections Memory self-test and
-Memory self-test ECO): the frozen RTL, testbench and flow stay as they are,
-eco/rtl.patch and eco/tb.patch are applied to a copy under build/eco/src, and
-flow/eco.mk runs the ECO's stages on release 1.1's final database. Its
-sign-off configuration is signoff/hoverla_shp_memtest.toml. Section Release
-1.2 gives what has been run and what is open. Release 1.1's figures below are
-unchanged by it: no file of the release 1.1 build changed.
+**Release 1.2, a memory self-test of the four line-buffer SRAMs and three
+repairs of the stream input, is not released yet.** The frozen RTL,
+testbench and flow stay as they are: eco/rtl.patch and eco/tb.patch are
+applied to a copy under build/eco/src, and the patched RTL is laid out again
+by release 1.1's flow on release 1.1's floorplan (flow/memtest.mk), with
+release 1.1's pins, pin order and outline, so that its abstract takes
+release 1.1's place in the chip. Its sign-off configuration is
+signoff/hoverla_shp_memtest.toml. Section Release 1.2 gives what has been run
+and what is open. Release 1.1's figures below are unchanged by it: no file
+of the release 1.1 build changed.
 
 ## Targets and results
 
@@ -110,56 +113,52 @@ Release 1.2 adds a memory self-test of the four line-buffer SRAMs, started
 through the register `MEMTEST` (0x060) between frames: March C- with a solid
 and a checkerboard background and a pass over the bit mask, 11,268 `pix_clk`
 cycles (90.1 us), a FAIL bit per SRAM (Hoverla-SHP interface specification,
-section Memory self-test). It comes as a functional ECO on release 1.1's
-routed database (record [ECO 1](runs/eco_1.rst)).
+section Memory self-test). It also repairs three faults of release 1.1's
+stream input (interface specification, section Register map, which lists
+them): two-line frames that lost the line rate for good after one output
+stall, UNFRAMED set by late beats of a frame that cut the one before, and
+SHORT_LINE set again after a `STATUS` clear that followed its TLAST beat.
+It is laid out again from the patched RTL by release 1.1's flow on release
+1.1's floorplan (record [Release 1.2 layout](runs/release_1_2_layout.rst)).
+The functional ECO that first carried the self-test (record
+[ECO 1](runs/eco_1.rst)) never finished a route that kept release 1.1's
+wiring, and is kept outside the build.
 
 Done and run:
 
-- specification, interface and design review rows E1 to E5;
+- specification, interface and design review rows E1 to E5, and the
+  interface specification's stream and register wording;
 - eco/rtl.patch (new unit `shp_memory_test`, 29 registers behind one clock
-  gate) and eco/tb.patch (self-test cases in the twelve runs, a fault model
-  around the kit's behavioural SRAM core, the `A_BIST_EN` assertion);
+  gate; the three stream repairs in `shp_stream_in`) and eco/tb.patch
+  (self-test cases in the twelve runs, a fault model around the kit's
+  behavioural SRAM core, the `A_BIST_EN` assertion, and a case for each
+  stream repair that fails on the RTL before it);
 - the patched bench passes its twelve runs on the patched RTL (and in CI),
   with coverage of 99.7% of lines and 98.5% of branches and mutants 28 of 30
   and 17 of 20 (the five survivors are release 1.1's own, listed with their
-  reasons in the verification document), and on the synthesized netlist from three random starts and from
-  all ones; each injected fault sets only its own buffer's FAIL bit, and the
-  test takes 11,268 cycles as specified;
-- the ECO flow (flow/eco.mk), from the patched synthesis to GDS, whose
-  stages have run as far as the first detailed route, and the ECO's sign-off
-  configuration with a generated [frozen] table;
-- on the placed, stitched and clocked ECO database, before routing:
-  `signoff`'s equivalence check passes against the patched synthesized
-  netlist, and the scan shift script passes through all 5,517 flip-flops in
-  8 chains with every SRAM word unchanged and no memory enable during the
-  shift.
+  reasons in the verification document);
+- release 1.2's layout (`make memtest-final`, working tree, 8 threads): no
+  global route overflow, no router violation; `signoff` on it passes 29
+  checks, DRC, LVS, equivalence, gate-level simulation, the [frozen] check of
+  release 1.1's pins, pin order and outline, setup (+0.155 ns) and hold
+  (+0.050 ns fast) among them, with 39.98 mW on the sign-off workload (goal
+  41.85 mW); the own insertion delay script reads 2.455 ns at slow (target
+  2.66 ns), the clock balance within 0.079 ns and the SRAM leads 0.288 to
+  0.353 ns.
 
-Open, and not run on the ECO yet (record ECO 1, sections Route trials and
-What was not run):
+Open (signoff/pending, record Release 1.2 layout):
 
-- no ECO database has reached the final stage, so the ECO's sign-off run, its
-  gate-level simulation, the own scripts on its database, the hand-off views
-  from it and the release run are still to come, and none of the release 1.2
-  targets (every release 1.1 row held, idle at most 11% and 4.5 mW, insertion
-  at most 2.66 ns, the LEF equal to release 1.1's) has a figure yet;
-- the route stage is being reworked for its collateral on release 1.1
-  (record ECO 1, sections Fifth route, run again, and after). The fifth
-  route, run again to its end, missed release 1.1 rows that no repair of
-  the ECO's own paths restores: g_buffer[1]'s SRAM clock lead fell to
-  0.130 ns (0.3 +- 0.1 ns), a release 1.1 register-file net went from 0.063
-  to 0.489 pF round an SRAM row, and 2,309 release 1.1 nets came back with
-  other wiring. Three causes were found and fixed in the flow: the insert
-  stage swept the clock tree's 407 dummy loads, the route stage took all
-  Metal5 capacity over the SRAMs from the global route, which then rerouted
-  release 1.1 nets round them, and the incremental global route destroys the
-  wiring of the untouched nets that it reroutes. The route stage now keeps
-  the untouched clock nets' wiring aside through the global route (keeping
-  all wiring stalled the detailed router at about 2,200 violations). No
-  route with these fixes has finished its first detailed route yet, so no
-  repair, final stage or sign-off has run on them;
-- the ECO's own cone of `s_axis_tready` misses setup by 2.43 ns before
-  repair (25 gates of the smallest sizes from synthesis); the repair stage,
-  which sizes it, has not run yet.
+- `signoff`'s transition limit fails on 5 pins of one net at 1.302 ns
+  (0.8 ns): a `buf_1` from the route repair's third round, loaded by the
+  diodes of the antenna rounds that follow it. A scripted fix on the routed
+  database (flow/route_fix.tcl, not in the build) stopped in the detailed
+  router on wiring jogs that the router itself had left at SRAM and port
+  pins;
+- the `record` check has no release 1.2 row until a sign-off of release 1.2
+  passes with `--record`;
+- release 1.2 is not released: no clean-checkout `make signoff` or
+  `signoff run --release` of it has run, nor the stricter antenna and
+  density decks by hand on its GDS.
 
 ## Status
 
@@ -174,8 +173,9 @@ their agreement check, the integration notes, the idle power breakdown
 The RTL and the testbench are frozen (section RTL freeze); release 1.2's
 changes to them are patches in eco/.
 
-Open: release 1.2 (section Release 1.2). signoff/pending lists it under the
-project's own keys; release 1.1's configuration has nothing pending.
+Open: release 1.2 (section Release 1.2). signoff/pending lists its open
+items under release 1.2's configuration and the project's own keys; release
+1.1's configuration has nothing pending.
 
 Not checked, or checked by hand only:
 
@@ -227,16 +227,18 @@ It runs the model's self-test and the case check, the testbench with coverage
 and mutants, the flow through placement with its checks, `signoff run --early`
 on the placed database, the project's own measurements on the placed design,
 each check against its bad inputs, and the patched testbench of release 1.2 on
-the patched RTL (`make eco-bench`).
+the patched RTL (`make memtest-bench`).
 
 `make signoff` signs off release 1.1 and then release 1.2. For each it builds
 the routed design and the hand-off views from a clean checkout (for release
-1.2, release 1.1's database and then the ECO on it), runs the whole `signoff`
+1.2, from the patched copy of the sources), runs the whole `signoff`
 of its configuration and every own measurement on them (clock
 insertion and balance, clock-path slew, idle power with its breakdown,
-current density, scan shift, gated flops, four-state reset, floorplan, loops
-and the agreement of the views with the design), and checks each of those
-scripts against its bad inputs on the final database. For release 1.1,
+current density, scan shift, gated flops, four-state reset, floorplan on the
+release's own placed database, loops, the skew that the clock crossings
+allow between the two clock pins, and the agreement of the views with the
+design), and checks each of those scripts against its bad inputs on the
+release's final database. For release 1.1,
 from a clean checkout, it took 123 minutes on 8 threads: 65 to the final
 database and GDS, 32 for the hand-off views and sign-off with 8 jobs, and
 26 for the own scripts and their bad inputs. `make signoff SIGNOFF_FLAGS=--record` also renews
@@ -244,18 +246,23 @@ runs/signoff.csv, and `make signoff` holds the final design to the release
 1.1 targets. `make stage-checks STAGE=4_cts` (or `STAGE=5_1_grt`) runs the
 idle power and insertion delay scripts on a stage's netlist and estimated
 parasitics, to judge a clock tree before detailed routing. `signoff run signoff/hoverla_shp.toml --release` judges
-the same build against the release bars. The ECO's stages run one by one as
-`make eco-sources`, `eco-synth`, `eco-insert`, `eco-place`, `eco-scan`,
-`eco-clock`, `eco-route`, `eco-repair` and `eco-final`, and `make eco-frozen`
-writes the [frozen] table of the ECO's configuration
-(signoff/hoverla_shp_memtest.frozen.toml) from the insert stage's list of
-removed cells. `make handoff` writes release 1.1's views into
-build/handoff_1_1/ and release 1.2's, from the ECO's database, into
-build/handoff/ (GDS, LEF with antenna figures, Liberty at
-slow and fast, netlist, SPEF at slow, fast and typical, SDC of both modes,
-the power report and a manifest), and `make views-check` compares them with
-the design. Other targets: `make synth`, `floorplan`, `place`, `cts`,
-`route`, `final`.
+the same build against the release bars. Release 1.2's stages run as
+`make memtest-sources`, `memtest-synth`, `memtest-place`, `memtest-cts`,
+`memtest-route` and `memtest-final`, on the flow variant memtest.
+`make handoff` writes release 1.1's views into build/handoff_1_1/ and
+`make memtest-handoff` release 1.2's into build/handoff/ (GDS, LEF with
+antenna figures, Liberty at slow and fast, netlist, SPEF at slow, fast and
+typical, SDC of both modes, the power report and a manifest), and
+`make views-check` compares release 1.1's with the design. Other targets:
+`make synth`, `floorplan`, `place`, `cts`, `route`, `final`.
+
+The functional ECO that first carried the self-test (record
+[ECO 1](runs/eco_1.rst)) is not part of the build. Its make file
+(flow/eco.mk) and scripts (flow/eco_*.tcl, flow/eco_netlist.py,
+flow/eco_frozen.py) stay in the tree and ran at commit `fce2cce`; at this
+commit they can be included beside the Makefile
+(`make -f Makefile -f flow/eco.mk eco-selftest` checks the writer of its
+[frozen] table against its bad inputs).
 
 ## Layout of the repository
 
