@@ -137,8 +137,19 @@ The own insertion delay script on release 1.2's database with sign-off's
 parasitics: latest clock pin 2.455 ns at slow and 1.041 ns at fast
 (``g_buffer[3]`` read registers; target 2.66 ns), balance -0.002 and -0.079 ns
 at slow and 0.005 and 0.002 ns at fast (within 0.1 ns), SRAM leads 0.353,
-0.297, 0.288 and 0.321 ns (0.3 +- 0.1 ns). The hand-off's power run read
-3.87 mW of idle standard-cell power on the typical SPEF.
+0.297, 0.288 and 0.321 ns (0.3 +- 0.1 ns). The idle power script on the final
+netlist with sign-off's typical parasitics: idle 3.871 mW (target 4.5 mW),
+10.02% of full load (target 11%), sustained 38.650 mW (target below
+40.80 mW); the tree above the ``pix_clk`` gates takes 1.896 mW of it. The
+current density script reads at most 19.9% of the limit (Metal1; release 1.1:
+14.53%). The other own scripts of ``make signoff-memtest`` pass on release
+1.2's database: the scan shift through all 5,518 scan flip-flops in 8 chains
+(751, 751, 751, 750, 752, 750, 507, 506), gated flops 96.8% (5,344 of 5,522),
+the four-state reset, the floorplan check on release 1.2's own placed
+database (utilization 53.5%), clock-path slew at most 0.222 ns (an SRAM's
+``A_BIST_CLK``), the views against the design, and the crossing skew script:
+``cfg_clk`` may reach its pin 0.124 ns early and 0.555 ns late at fast
+(0.451 and 1.575 ns at slow).
 
 Transition miss
 ---------------
@@ -159,8 +170,10 @@ DRT-1010, a non-orthogonal jog of under a micron that it had left
 itself at SRAM driver pins along y = 202.55 um and at two ports on the east
 edge, on nets it was not asked to route, once it read that wiring back from
 the database. Routing the 34 nets that it named again as well only moved the
-stop to other such nets. The script is kept outside the build for the next
-try; the item stays in the pending list.
+stop to other such nets. Routing every net on an SRAM pin or a port again
+(1,571 nets) left 169,658 violations at 60% of the first iteration, and the
+router then stopped on such a jog on an SRAM clock net. The script is kept
+outside the build for the next try; the item stays in the pending list.
 
 What was not run
 ----------------

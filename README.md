@@ -142,9 +142,12 @@ Done and run:
   checks, DRC, LVS, equivalence, gate-level simulation, the [frozen] check of
   release 1.1's pins, pin order and outline, setup (+0.155 ns) and hold
   (+0.050 ns fast) among them, with 39.98 mW on the sign-off workload (goal
-  41.85 mW); the own insertion delay script reads 2.455 ns at slow (target
-  2.66 ns), the clock balance within 0.079 ns and the SRAM leads 0.288 to
-  0.353 ns.
+  41.85 mW); every own script passes on it: insertion delay 2.455 ns at slow
+  (target 2.66 ns), clock balance within 0.079 ns, SRAM leads 0.288 to
+  0.353 ns, idle 3.871 mW and 10.02% of full load (targets 4.5 mW and 11%),
+  sustained 38.650 mW (below 40.80 mW), scan shift through 5,518 flip-flops,
+  gated flops 96.8%, the four-state reset, the floorplan on its own placed
+  database, clock-path slew, the views, loops and the crossing skew.
 
 Open (signoff/pending, record Release 1.2 layout):
 
