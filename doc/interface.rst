@@ -10,32 +10,32 @@ specification.
 Ports
 -----
 
-============================ ===== ===== ======== ===============================
-port                         dir   width clock    use
-============================ ===== ===== ======== ===============================
-``pix_clk``                  in    1              pixel clock, 125 MHz
-``cfg_clk``                  in    1              register clock, 62.5 MHz, rising
-                                                  edges aligned with ``pix_clk``
-``pix_rst_n``                in    1     pix_clk  pixel domain reset, active low
-``cfg_rst_n``                in    1     cfg_clk  register domain reset, active low
-``s_axis_tdata``             in    16    pix_clk  input pixel in bits [9:0]
-``s_axis_tvalid``            in    1     pix_clk
-``s_axis_tready``            out   1     pix_clk
-``s_axis_tuser``             in    1     pix_clk  start of frame
-``s_axis_tlast``             in    1     pix_clk  end of line
-``m_axis_tdata``             out   16    pix_clk  output pixel in bits [9:0]
-``m_axis_tvalid``            out   1     pix_clk
-``m_axis_tready``            in    1     pix_clk
-``m_axis_tuser``             out   1     pix_clk  start of frame
-``m_axis_tlast``             out   1     pix_clk  end of line
-``s_axil_aw*``, ``s_axil_w*`` in/out      cfg_clk  AXI4-Lite write, 12-bit address
-``s_axil_b*``                out         cfg_clk  write response
-``s_axil_ar*``, ``s_axil_r*`` in/out      cfg_clk  AXI4-Lite read, 32-bit data
-``scan_en``                  in    1              scan shift enable
-``test_mode``                in    1              test mode
-``scan_in``                  in    8              scan chain inputs
-``scan_out``                 out   8              scan chain outputs
-============================ ===== ===== ======== ===============================
+============================== ====== ===== ======== ===============================
+port                           dir    width clock    use
+============================== ====== ===== ======== ===============================
+``pix_clk``                    in     1              pixel clock, 125 MHz
+``cfg_clk``                    in     1              register clock, 62.5 MHz, rising
+                                                     edges aligned with ``pix_clk``
+``pix_rst_n``                  in     1     pix_clk  pixel domain reset, active low
+``cfg_rst_n``                  in     1     cfg_clk  register domain reset, active low
+``s_axis_tdata``               in     16    pix_clk  input pixel in bits [9:0]
+``s_axis_tvalid``              in     1     pix_clk
+``s_axis_tready``              out    1     pix_clk
+``s_axis_tuser``               in     1     pix_clk  start of frame
+``s_axis_tlast``               in     1     pix_clk  end of line
+``m_axis_tdata``               out    16    pix_clk  output pixel in bits [9:0]
+``m_axis_tvalid``              out    1     pix_clk
+``m_axis_tready``              in     1     pix_clk
+``m_axis_tuser``               out    1     pix_clk  start of frame
+``m_axis_tlast``               out    1     pix_clk  end of line
+``s_axil_aw*``, ``s_axil_w*``  in/out       cfg_clk  AXI4-Lite write, 12-bit address
+``s_axil_b*``                  out          cfg_clk  write response
+``s_axil_ar*``, ``s_axil_r*``  in/out       cfg_clk  AXI4-Lite read, 32-bit data
+``scan_en``                    in     1              scan shift enable
+``test_mode``                  in     1              test mode
+``scan_in``                    in     8              scan chain inputs
+``scan_out``                   out    8              scan chain outputs
+============================== ====== ===== ======== ===============================
 
 Input bits [15:10] of ``s_axis_tdata`` are ignored. Output bits [15:10] of
 ``m_axis_tdata`` are 0. In functional operation ``scan_en`` and ``test_mode``

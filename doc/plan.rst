@@ -377,15 +377,15 @@ The test ports have the functional ports' Liberty constraints, and the same
 clock, so the engine's outputs need the hold delay that the functional inputs
 have:
 
-============================ ============= ============= =============
-pin (macro Liberty)          slow setup    slow hold     fast hold
-============================ ============= ============= =============
-``A_BIST_ADDR``              -0.74 ns      0.85 ns       0.34 ns
-``A_BIST_DIN``, ``A_BIST_BM`` -0.94 ns      1.05 ns       0.41 ns
-``A_BIST_MEN``, ``_WEN``     0.32 ns       0.38 ns       0.18 ns
-``A_BIST_REN``               -0.08 ns      0.41 ns       0.19 ns
-``A_BIST_EN``                none          none          none
-============================ ============= ============= =============
+=============================== ============= ============= =============
+pin (macro Liberty)             slow setup    slow hold     fast hold
+=============================== ============= ============= =============
+``A_BIST_ADDR``                 -0.74 ns      0.85 ns       0.34 ns
+``A_BIST_DIN``, ``A_BIST_BM``   -0.94 ns      1.05 ns       0.41 ns
+``A_BIST_MEN``, ``_WEN``        0.32 ns       0.38 ns       0.18 ns
+``A_BIST_REN``                  -0.08 ns      0.41 ns       0.19 ns
+``A_BIST_EN``                   none          none          none
+=============================== ============= ============= =============
 
 The figures are at the smallest table slews. Against the SRAM's 0.3 ns lead
 and a clock-to-output of about 0.35 ns at the slow corner, ``A_BIST_DIN`` and
