@@ -174,6 +174,11 @@ stop to other such nets. Routing every net on an SRAM pin or a port again
 (1,571 nets) left 169,658 violations at 60% of the first iteration, and the
 router then stopped on such a jog on an SRAM clock net. The script is kept
 outside the build for the next try; the item stays in the pending list.
+Two ways remain open: a repair round after the last antenna rounds inside the
+route stage's own session, where the router keeps its own wiring in memory
+(for release 1.2's variant only, so that release 1.1's route stays as it
+is), or a fix that takes the jogs out of the database before the router
+reads it.
 
 What was not run
 ----------------
