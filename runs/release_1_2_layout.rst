@@ -149,7 +149,11 @@ the four-state reset, the floorplan check on release 1.2's own placed
 database (utilization 53.5%), clock-path slew at most 0.222 ns (an SRAM's
 ``A_BIST_CLK``), the views against the design, and the crossing skew script:
 ``cfg_clk`` may reach its pin 0.124 ns early and 0.555 ns late at fast
-(0.451 and 1.575 ns at slow).
+(0.451 and 1.575 ns at slow). All 31 bad inputs of the built-design checks
+(insertion delay, clock slew, views, idle power, crossing skew, and the
+floorplan cases on the placed database) were rejected on release 1.2's
+databases. ``make signoff-memtest`` exited 1 on ``signoff``'s two failures
+alone.
 
 Transition miss
 ---------------
