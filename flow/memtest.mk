@@ -45,10 +45,13 @@ memtest-bench: memtest-sources
 	$(SIGNOFF) run $(MEMTEST_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/memtest_bench
 
 # release 1.1's stages on the patched RTL: the same make file, run again for the variant, with the patched files as
-# the design's sources, release 1.2's hand-off folder and the patched copy as the root of the simulations
+# the design's sources, release 1.2's hand-off folder and the patched copy as the root of the simulations. The route
+# ends with slew rounds on the last wires (route_repair_final.tcl), after release 1.1's route repair.
 MEMTEST_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(MEMTEST_VARIANT) \
 	VERILOG_FILES="$(abspath $(MEMTEST_RTL))" DESIGN_SOURCES="$(MEMTEST_RTL)" \
-	HANDOFF_DIR=$(MEMTEST_HANDOFF_DIR) CHECKS=$(MEMTEST_CHECKS) SOURCES_ROOT=$(MEMTEST_SOURCES)
+	HANDOFF_DIR=$(MEMTEST_HANDOFF_DIR) CHECKS=$(MEMTEST_CHECKS) SOURCES_ROOT=$(MEMTEST_SOURCES) \
+	POST_DETAIL_ROUTE_TCL=$(abspath flow/route_repair_final.tcl) \
+	ROUTE_INPUTS="$(ROUTE_INPUTS) flow/route_repair_final.tcl"
 
 memtest-synth memtest-place memtest-cts memtest-route memtest-final: memtest-sources
 	@test -n "$(MEMTEST_RTL)" || { echo "eco/design.json lists no sources"; exit 1; }
