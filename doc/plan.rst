@@ -685,7 +685,13 @@ clock pins to 150 ps at the typical corner.
 
 The flow repairs to the limit with a margin of 15% from placement on and 10%
 in the route repair, where a net that the resizer cannot rebuffer takes a
-buffer beside its driver from 0.76 ns (5%). ``make signoff`` measures the clock paths on their own
+buffer beside its driver from 0.76 ns (5%). The route repair's last round
+judges the nets of the buffers that it adds without their wires, and the
+antenna rounds after it add diodes. Release 1.2's route therefore ends with
+slew rounds in the router's own session: each extracts the wires again as
+sign-off does, gives every net over 0.76 ns a buffer beside its driver,
+routes the touched nets again and runs the antenna rounds on them, until no
+net is over or three rounds have run. ``make signoff`` measures the clock paths on their own
 (scripts/clock_slew.tcl): the slew at every pin of both trees, buffers, gates
 and clock pins, at both corners in both modes, against the SDC's limit.
 
@@ -725,7 +731,10 @@ RTL by release 1.1's flow and settings, on release 1.1's floorplan, as the
 flow variant memtest (flow/memtest.mk). Sign-off's [frozen] check holds
 release 1.1's ports, pin shapes, pin order and outline, so that release 1.2's
 abstract takes release 1.1's place in the chip; the cells inside are placed
-and routed again. The ECO's scripts stay in the tree outside the build
+and routed again. The one difference in the flow is at the end of the route
+stage: after release 1.1's route repair, slew rounds (flow/route_repair_final.tcl)
+extract the last wires again and give every net over 0.76 ns a buffer beside
+its driver (section Data transition). The ECO's scripts stay in the tree outside the build
 (flow/eco.mk, flow/eco_*.tcl, flow/eco_netlist.py, flow/eco_frozen.py) and
 ran as described below at commit fce2cce.
 
