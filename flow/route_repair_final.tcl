@@ -5,8 +5,10 @@
 # drove a buffer 240 um away, with two diodes on the net, at 1.302 ns of slew against the specification's 0.8 ns.
 # Each slew round extracts again, gives every net over the limit less a margin of 5% an sg13g2_buf_4 beside its
 # driver (buffer_slew_violators, which takes all its loads and keeps the route), places the new cells, reroutes the
-# nets of every new, moved or resized cell and runs the antenna rounds on them. The rounds end when no net is over,
-# or after three; the number of pins still over the limit itself is written to the log.
+# nets of every new, moved or resized cell and runs the antenna rounds on them. The rounds end when a round finds no
+# net over, or after three.
+# The extraction writes every wire again without its patches (the router's fills for minimum area), so every
+# extraction here is followed by a detailed route, which writes them back, as in the rounds of route_repair.tcl.
 # This runs in the detailed router's own session for the reason given in route_repair.tcl (DRT-1010).
 source $::env(FLOW_SCRIPTS)/route_repair.tcl
 
@@ -19,6 +21,9 @@ proc ::slew_round {} {
   set count [buffer_slew_violators 0.05]
   if {$count == 0} {
     global_route -end_incremental
+    utl::info FLW 982 "slew round $::repair_round: no net over the limit less 5%"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+      -droute_end_iter 64 -verbose 1
     return 0
   }
   detailed_placement
@@ -53,27 +58,18 @@ proc ::slew_round {} {
   return $count
 }
 
+set ::slew_buffers 0
 for {set ::repair_round 4} {$::repair_round <= 6} {incr ::repair_round} {
-  if {[slew_round] == 0} {
+  set ::slew_buffers [slew_round]
+  if {$::slew_buffers == 0} {
     break
   }
 }
+# three rounds that all found nets over the limit leave the third round's buffers unchecked until sign-off
+if {$::slew_buffers > 0} {
+  utl::warn FLW 981 "the last slew round added $::slew_buffers buffers, which no round checked again"
+}
 
-# the pins over the limit itself on the last wires, and any net left without a wire
-extract_signoff_corners 5_4_repair_final
-utl::redirectStringBegin
-report_check_types -max_slew -violators
-set text [utl::redirectStringEnd]
-set over 0
-foreach line [split $text "\n"] {
-  if {[regexp {^\S+\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line]} {
-    incr over
-  }
-}
-if {$over > 0} {
-  utl::warn FLW 981 "$over pins over the transition limit after the slew rounds"
-}
-utl::info FLW 982 "slew rounds ended: $over pins over the transition limit"
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
