@@ -66,8 +66,10 @@ timing-check: final
 	$(SIGNOFF) run $(CONFIG) --only timing -j $(SIGNOFF_CORES) --out build/signoff/timing_check
 
 # own measurements on a final database: $(1) results folder, $(2) sign-off folder, $(3) checks folder, $(4) scan
-# chain report, $(5) hand-off folder, $(6) root of the sources whose testbenches the simulations take
+# chain report, $(5) hand-off folder, $(6) root of the sources whose testbenches the simulations take. They read
+# sign-off's parasitics and currents, so they run only when the sign-off folder's report was made on this database.
 define final_checks
+	@python3 scripts/signoff_matches.py $(2) $(1)/6_final.odb
 	@rc=0; mkdir -p $(3); \
 	$(INSERTION_TARGETS) DATABASE=$(1)/6_final.odb SPEF_SLOW=$(2)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(2)/parasitics/fast_1p32V_m40C.spef \
@@ -141,6 +143,7 @@ views-check: $(FLOW_STAMPS)/handoff.done
 # $(2) sign-off folder, $(3) hand-off folder, $(4) checks folder, $(5) root of the sources whose testbenches the
 # simulations take
 define built_selftest
+	@python3 scripts/signoff_matches.py $(2) $(1)/6_final.odb
 	@$(foreach case,$(wildcard tests/cases/insertion_delay_built/*.sdc),$(call expect_failure,$(case),SDC=$(case) DATABASE=$(1)/6_final.odb openroad -exit -no_init -no_splash -threads 2 scripts/insertion_delay.tcl))
 	@$(foreach case,$(wildcard tests/cases/clock_slew/*.tcl),$(call expect_failure,$(case),EDIT=$(case) DATABASE=$(1)/6_final.odb \
 		SPEF=$(2)/parasitics/slow_1p08V_125C.spef openroad -exit -no_init -no_splash -threads 2 scripts/clock_slew.tcl))
@@ -199,6 +202,12 @@ checks-selftest: place synth
 	  if EDIT=$$edit $(GATED_FLOPS) > build/gated_flops_selftest.log 2>&1; then \
 	    echo "FAIL gated_flops accepted $$edit"; exit 1; \
 	  else echo "ok   gated_flops rejects $$edit"; fi; \
+	done
+	python3 scripts/signoff_matches.py tests/cases/signoff_matches/good tests/cases/signoff_matches/database.txt
+	@for case in other_database no_inputs missing_database; do \
+	  if python3 scripts/signoff_matches.py tests/cases/signoff_matches/$$case tests/cases/signoff_matches/database.txt; then \
+	    echo "FAIL signoff_matches accepted $$case"; exit 1; \
+	  else echo "ok   signoff_matches rejects $$case"; fi; \
 	done
 	@if scripts/reset_x_check.sh tests/cases/reset_x/unreset_ready.v build/reset_x_bad > /dev/null 2>&1; then \
 	  echo "FAIL reset_x accepted tests/cases/reset_x/unreset_ready.v"; exit 1; \
