@@ -691,7 +691,9 @@ antenna rounds after it add diodes. Release 1.2's route therefore ends with
 slew rounds in the router's own session: each extracts the wires again as
 sign-off does, gives every net over 0.76 ns a buffer beside its driver,
 routes the touched nets again and runs the antenna rounds on them, until no
-net is over or three rounds have run. ``make signoff`` measures the clock paths on their own
+net is over or three rounds have run. The extraction writes the wires again
+without the router's minimum-area patches, so a round that finds no net over
+ends with a detailed route, which writes them back. ``make signoff`` measures the clock paths on their own
 (scripts/clock_slew.tcl): the slew at every pin of both trees, buffers, gates
 and clock pins, at both corners in both modes, against the SDC's limit.
 

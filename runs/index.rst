@@ -45,6 +45,8 @@ eco_1       ECO route --      --      --        --        --       2,278 --     
 eco_1       ECO route --      --      --        --        --       7,435 --       --       clock wiring kept
 rebuild_11  route     0       0       0.268     0.079     0        0     831,218  2.501    1.1 rebuilt, equal
 layout_12   route     0       0       0.194     0.050     0        0     847,965  2.455    release 1.2 layout
+slew_12     route     0       0       --        --        0        0     848,014  --       patches lost
+release_12  route     0       0       0.194     0.050     0        0     848,014  2.455    release 1.2
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -144,3 +146,13 @@ through release 1.1's flow and floorplan (flow/memtest.mk), with sign-off's
 hold figures and the own insertion delay script's latest clock pin; its
 sign-off fails the transition limit on one net (record
 ``release_1_2_layout``).
+
+``slew_12`` and ``release_12`` are release 1.2 with slew rounds at the end of
+its route (flow/route_repair_final.tcl), in the same working tree as
+``layout_12``, whose stages before the route they reuse (record
+``release_1_2``). ``slew_12`` ended on an extraction that dropped the
+router's minimum-area patches, and its sign-off was stopped once the routing
+check had failed on them; its hold and clock figures were not kept.
+``release_12`` follows every extraction with a detailed route, and its
+sign-off passes with ``--record`` and with ``--release``; its hold figures
+are sign-off's and its clock figure the own insertion delay script's.

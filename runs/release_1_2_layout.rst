@@ -182,7 +182,7 @@ Two ways remain open: a repair round after the last antenna rounds inside the
 route stage's own session, where the router keeps its own wiring in memory
 (for release 1.2's variant only, so that release 1.1's route stays as it
 is), or a fix that takes the jogs out of the database before the router
-reads it.
+reads it. The first was taken (record Release 1.2).
 
 What was not run
 ----------------

@@ -30,15 +30,21 @@ which stays buildable as it was. Its figures are in the second column of
 section Release 1.1 below.
 
 **Release 1.2, a memory self-test of the four line-buffer SRAMs and three
-repairs of the stream input, is not released yet.** The frozen RTL,
-testbench and flow stay as they are: eco/rtl.patch and eco/tb.patch are
-applied to a copy under build/eco/src, and the patched RTL is laid out again
-by release 1.1's flow on release 1.1's floorplan (flow/memtest.mk), with
-release 1.1's pins, pin order and outline, so that its abstract takes
-release 1.1's place in the chip. Its sign-off configuration is
-signoff/hoverla_shp_memtest.toml. Section Release 1.2 gives what has been run
-and what is open. Release 1.1's figures below are unchanged by it: no file
-of the release 1.1 build changed.
+repairs of the stream input, signs off.** The frozen RTL, testbench and flow
+stay as they are: eco/rtl.patch and eco/tb.patch are applied to a copy under
+build/eco/src, and the patched RTL is laid out again by release 1.1's flow
+on release 1.1's floorplan (flow/memtest.mk), with release 1.1's pins, pin
+order and outline, so that its abstract takes release 1.1's place in the
+chip. The one difference in the flow is a set of slew rounds at the end of
+the route (flow/route_repair_final.tcl). Its sign-off configuration is
+signoff/hoverla_shp_memtest.toml. On its build in the working tree (route
+stage of commit `3fdfabf`), `signoff run --record` and `signoff run
+--release` at commit `c410968` both ended in SIGNOFF PASS, and every own
+script passed (record [Release 1.2](runs/release_1_2.rst); picture
+runs/routed_1_2.png). It has not yet been built and signed off from a clean
+checkout, which release 1.1 was; that stays open (section Release 1.2).
+Release 1.1's figures below are unchanged by it: no file of the release 1.1
+build changed.
 
 ## Targets and results
 
@@ -119,7 +125,9 @@ them): two-line frames that lost the line rate for good after one output
 stall, UNFRAMED set by late beats of a frame that cut the one before, and
 SHORT_LINE set again after a `STATUS` clear that followed its TLAST beat.
 It is laid out again from the patched RTL by release 1.1's flow on release
-1.1's floorplan (record [Release 1.2 layout](runs/release_1_2_layout.rst)).
+1.1's floorplan (record [Release 1.2 layout](runs/release_1_2_layout.rst)),
+and its route ends with slew rounds that mended that layout's transition
+miss (record [Release 1.2](runs/release_1_2.rst)).
 The functional ECO that first carried the self-test (record
 [ECO 1](runs/eco_1.rst)) never finished a route that kept release 1.1's
 wiring, and is kept outside the build.
@@ -137,31 +145,35 @@ Done and run:
   with coverage of 99.7% of lines and 98.5% of branches and mutants 28 of 30
   and 17 of 20 (the five survivors are release 1.1's own, listed with their
   reasons in the verification document);
-- release 1.2's layout (`make memtest-final`, working tree, 8 threads): no
-  global route overflow, no router violation; `signoff` on it passes 29
-  checks, DRC, LVS, equivalence, gate-level simulation, the [frozen] check of
-  release 1.1's pins, pin order and outline, setup (+0.155 ns) and hold
-  (+0.050 ns fast) among them, with 39.98 mW on the sign-off workload (goal
-  41.85 mW); every own script passes on it: insertion delay 2.455 ns at slow
-  (target 2.66 ns), clock balance within 0.079 ns, SRAM leads 0.288 to
-  0.353 ns, idle 3.871 mW and 10.02% of full load (targets 4.5 mW and 11%),
-  sustained 38.650 mW (below 40.80 mW), scan shift through 5,518 flip-flops,
-  gated flops 96.8%, the four-state reset, the floorplan on its own placed
-  database, clock-path slew, the views, loops and the crossing skew.
+- release 1.2's layout (`make memtest-final`, working tree, 8 threads; the
+  route stage and after at commit `3fdfabf`, the stages before it from the
+  same tree's earlier build, whose inputs are unchanged): no global route
+  overflow, no router violation; slew rounds gave the two nets over 0.76 ns
+  a buffer each, and the next round found none;
+- `signoff run signoff/hoverla_shp_memtest.toml --record`: SIGNOFF PASS, 30
+  passed, DRC, LVS, routing, antenna, equivalence, gate-level simulation and
+  the [frozen] check of release 1.1's pins, pin order and outline among
+  them, with setup +0.155 ns, hold +0.050 ns (fast), transition at most
+  0.726 ns and 39.98 mW on the sign-off workload (goal 41.85 mW);
+  `signoff run signoff/hoverla_shp_memtest.toml --release` at commit
+  `c410968`: SIGNOFF PASS, 31 passed, record 20 of 20;
+- every own script passes on release 1.2's database (`make checks-memtest`,
+  `make built-selftest-memtest`): insertion delay 2.455 ns at slow (target
+  2.66 ns), clock balance within 0.079 ns, SRAM leads 0.287 to 0.367 ns,
+  idle 3.870 mW and 10.01% of full load (targets 4.5 mW and 11%), sustained
+  38.647 mW (below 40.80 mW), scan shift through 5,518 flip-flops, gated
+  flops 96.8%, the four-state reset, the floorplan on its own placed
+  database, clock-path slew, the views, loops and the crossing skew, and
+  every bad input of the built-design checks is rejected;
+- by hand on its GDS: the kit's density deck (as release 1.1: no layer over
+  a maximum) and the stricter antenna deck, which marks one hold buffer's
+  input at a cumulative ratio of 201.8 against 200 (section Status, weak
+  points).
 
-Open (signoff/pending, record Release 1.2 layout):
-
-- `signoff`'s transition limit fails on 5 pins of one net at 1.302 ns
-  (0.8 ns): a `buf_1` from the route repair's third round, loaded by the
-  diodes of the antenna rounds that follow it. A scripted fix on the routed
-  database (flow/route_fix.tcl, not in the build) stopped in the detailed
-  router on wiring jogs that the router itself had left at SRAM and port
-  pins;
-- the `record` check has no release 1.2 row until a sign-off of release 1.2
-  passes with `--record`;
-- release 1.2 is not released: no clean-checkout `make signoff` or
-  `signoff run --release` of it has run, nor the stricter antenna and
-  density decks by hand on its GDS.
+Open (signoff/pending, own key `release_1_2_clean_checkout`): release 1.2
+has not been built by `make signoff` from a clean checkout with an empty
+build folder, as release 1.1 was; its sign-off ran on the working tree's
+build.
 
 ## Status
 
@@ -176,16 +188,16 @@ their agreement check, the integration notes, the idle power breakdown
 The RTL and the testbench are frozen (section RTL freeze); release 1.2's
 changes to them are patches in eco/.
 
-Open: release 1.2 (section Release 1.2). signoff/pending lists its open
-items under release 1.2's configuration and the project's own keys; release
-1.1's configuration has nothing pending.
+Closed for release 1.2: its layout and its sign-off (section Release 1.2).
+Open: release 1.2's clean-checkout rebuild, the one row of signoff/pending,
+under a project key; neither release's configuration has anything pending.
 
 Not checked, or checked by hand only:
 
 - density: the sign-off configuration leaves `signoff`'s density rules
   out, since the block carries no fill. The
-  kit's density deck, run by hand on the release 1.1 GDS, finds no layer over
-  a maximum and Activ, Metal1 to Metal5 and both top metals under their
+  kit's density deck, run by hand on the release 1.1 and release 1.2 GDS,
+  finds no layer over a maximum and Activ, Metal1 to Metal5 and both top metals under their
   minima, which the chip's fill must raise (integration notes, section
   Density and fill);
 - the SRAM macros' inside: they are black boxes to DRC and LVS (their pins,
@@ -205,6 +217,13 @@ Weak points, written down here because no bar of `signoff` fails on them:
   the tree above the gates against its CTS trial;
 - hold at the fast corner is +0.079 ns, from `u_pix_reset.clear_stages[1]`
   to `u_regfile.status[1]`;
+- release 1.2: the stricter antenna deck marks the input of hold buffer
+  `hold15315` (on `g_buffer[0]`'s `write_data[18]`) at a cumulative ratio of
+  201.8 against 200, which `signoff help closing` lets stand in that copy of
+  the deck up to 220, and `signoff`'s antenna check passes; hold at the fast
+  corner is +0.050 ns (`s_axis_tdata[0]` to `beat_pixel[0]`), and setup
+  +0.155 ns at slow; the SRAM lead of `g_buffer[0]` is 0.367 ns, inside the
+  0.3 +- 0.1 ns that is checked;
 - the locked limits give `cells` = 64000, twice the requirements' estimate
   of about 32,000, and a scan-shift load of 10 fF against the plan's 20 fF.
   Neither causes a failure, so no pending row was added.
@@ -241,7 +260,10 @@ current density, scan shift, gated flops, four-state reset, floorplan on the
 release's own placed database, loops, the skew that the clock crossings
 allow between the two clock pins, and the agreement of the views with the
 design), and checks each of those scripts against its bad inputs on the
-release's final database. For release 1.1,
+release's final database. These measurements read sign-off's parasitics and
+currents, so they start only when the sign-off folder's report was made on
+that final database (scripts/signoff_matches.py, with its bad inputs in
+`make ci`). For release 1.1,
 from a clean checkout, it took 123 minutes on 8 threads: 65 to the final
 database and GDS, 32 for the hand-off views and sign-off with 8 jobs, and
 26 for the own scripts and their bad inputs. `make signoff SIGNOFF_FLAGS=--record` also renews
@@ -249,7 +271,9 @@ runs/signoff.csv, and `make signoff` holds the final design to the release
 1.1 targets. `make stage-checks STAGE=4_cts` (or `STAGE=5_1_grt`) runs the
 idle power and insertion delay scripts on a stage's netlist and estimated
 parasitics, to judge a clock tree before detailed routing. `signoff run signoff/hoverla_shp.toml --release` judges
-the same build against the release bars. Release 1.2's stages run as
+the same build against the release bars, and `signoff run
+signoff/hoverla_shp_memtest.toml --release` release 1.2's; `--record` is
+refused beside `--release` and runs on its own. Release 1.2's stages run as
 `make memtest-sources`, `memtest-synth`, `memtest-place`, `memtest-cts`,
 `memtest-route` and `memtest-final`, on the flow variant memtest.
 `make handoff` writes release 1.1's views into build/handoff_1_1/ and
