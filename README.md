@@ -43,8 +43,10 @@ stage of commit `3fdfabf`), `signoff run --record` and `signoff run
 script passed (record [Release 1.2](runs/release_1_2.rst); picture
 runs/routed_1_2.png). It has not yet been built and signed off from a clean
 checkout, which release 1.1 was; that stays open (section Release 1.2).
-Release 1.1's figures below are unchanged by it: no file of the release 1.1
-build changed.
+Release 1.1's figures below are unchanged by it: release 1.1's RTL,
+testbench and constraints are those of `e723e71`, its flow files differ only
+in a comment and in the folder that the hand-off power run starts from, and
+built again from this tree it signs off with the release run's figures.
 
 ## Targets and results
 
