@@ -74,7 +74,10 @@ fast    0.131 ns (hold, ``cfg_clk`` to   0.493 ns (hold, ``pix_clk`` to
 ======= ================================ ================================
 
 So the ``cfg_clk`` pin may lead the ``pix_clk`` pin by at most 0.131 ns and
-lag it by at most 0.493 ns, both at the fast corner.
+lag it by at most 0.493 ns, both at the fast corner. Release 1.2's final
+database gives 0.124 ns early and 0.555 ns late at fast, and 0.451 and
+1.575 ns at slow (record Release 1.2), so with release 1.2 the ``cfg_clk``
+pin may lead by at most 0.124 ns and lag by at most 0.555 ns.
 
 Insertion delay from the clock pin to the register and SRAM clock pins, with
 sign-off parasitics, the 5% late derate and the assumed ``sg13g2_buf_2`` at
@@ -292,9 +295,8 @@ capture cycle. ``scan_out[i]`` is gated by ``scan_en`` and is 0 in
 functional operation. In ``test_mode`` every clock gate is opened by
 ``scan_en``, and the reset synchronizer outputs follow the reset pins.
 
-Release 1.2, which is not released yet, is stitched again with its
-self-test's flip-flops: its first layout has six ``pix_clk`` chains of 750 to
-752 flip-flops and the two ``cfg_clk`` chains of 507 and 506 (5,518 in all),
+Release 1.2 is stitched again with its self-test's flip-flops: its layout
+(record Release 1.2) has six ``pix_clk`` chains of 750 to 752 flip-flops and the two ``cfg_clk`` chains of 507 and 506 (5,518 in all),
 so its patterns take 753 cycles.
 
 The SRAMs are outside the chains. Release 1.1 writes them during a shift,
