@@ -112,13 +112,12 @@ SHORT_FRAME  TUSER on a beat while fewer than that beat and every later beat are
                                               missing lines repeat the last line
                                               at the line period, then the
                                               frame ends as usual. The
-                                              pipeline has drained once the cut
-                                              frame's last pixel has entered
-                                              the output FIFO, 2 clocks before
-                                              it can leave. The first TUSER
-                                              beat accepted after that starts
-                                              the next frame; one accepted
-                                              earlier is discarded
+                                              first TUSER beat accepted on or
+                                              after the edge at which the cut
+                                              frame's last pixel enters the
+                                              output FIFO, 2 clocks before it
+                                              can leave, starts the next frame;
+                                              one accepted earlier is discarded
 UNFRAMED     a beat without TUSER while no    the beat is discarded with
              frame is open                    ``s_axis_tready`` high
 ============ ================================ =====================================
@@ -138,9 +137,10 @@ fault.
 
 A status bit is visible to a ``STATUS`` read accepted 3 or more ``pix_clk``
 cycles after the edge that accepts the beat that causes it. For a
-start-of-frame beat that waits in the one-entry register, whose frame's
-``WIDTH`` is known only once the frame's active set is loaded, the count
-starts at the edge at which that set is loaded.
+start-of-frame beat that waits in the one-entry register, and for TLAST on the
+first beat of a frame, the frame's ``WIDTH`` is known only once the frame's
+active set is loaded, and the count starts at the edge at which that set is
+loaded: one clock after the acceptance when the frame starts at once.
 
 Pixel output
 ------------
@@ -158,20 +158,26 @@ pixel (x, y) leaves ``LATENCY.CLOCKS`` clocks after input pixel
 without gaps and ``m_axis_tready`` stayed high. "Leaves" and "accepted" are
 the clock edges at which the respective handshakes complete. For the rows whose
 source line is a flush line or a repeated line, the acceptance time is the
-line start plus x, and each such line starts one line period after the previous
-line start. The line period is the number of clocks between the last two line
-starts in the frame, or ``WIDTH`` + 3 where the frame had fewer than two. It is
-counted in 16 bits and saturates at 65,535. A line start is the acceptance of
+line start plus x, and each such line starts one line period, or ``WIDTH`` + 3
+clocks where that is longer, after the previous line start. The line period is
+the number of clocks between the last two line starts in the frame, or
+``WIDTH`` + 3 where the frame had fewer than two. It is counted in 16 bits and
+saturates at 65,535. A line start is the acceptance of
 the line's first beat, except for the first line of a frame: that line starts
 at the first clock edge, from the acceptance of the frame's first beat on,
-after which ``s_axis_tready`` is high. When the frame starts at once, that is
-the acceptance itself. When the first beat waited in the one-entry register,
-it is the edge at which the ready returns, so that the period is the source's
-own and does not contain the wait for the previous frame's drain. A flush line that starts late, for lack of output credit,
-is followed by the next one a line period after its actual start. The first
-repeated line of a short frame starts one line period after the previous line
-start or one clock after the cutting TUSER beat was accepted, whichever is
-later, because the block cannot know of the cut earlier.
+after which ``s_axis_tready`` is high. When the frame starts at once and its
+first beat has no TLAST, that is the acceptance itself. When the first beat
+waited in the one-entry register, it is the edge at which the ready returns, so
+that the period does not contain the wait for the previous frame's drain. When
+the first beat carries TLAST, the ready is low while line 0 is completed, and
+the line starts at the edge after which it is high again, so that the period
+leaves out line 0's own completion. A flush line that starts late, for lack of
+output credit, is followed by the next one a line period, or ``WIDTH`` + 3
+clocks where that is longer, after its actual start. The first repeated line
+of a short frame starts one line period, or ``WIDTH`` + 3 clocks where that is
+longer, after the previous line start, or one clock after the cutting TUSER
+beat was accepted, whichever is later, because the block cannot know of the
+cut earlier.
 
 Register bus
 ------------

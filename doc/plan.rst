@@ -163,18 +163,20 @@ the left-edge replication. Rows outside 0..``HEIGHT`` - 1 select row 0 or the
 last row at the column entry, so stale SRAM data from an earlier frame is never
 selected.
 
-Each flush line starts one input line period after the previous line start.
-The period is the number of clocks between the last two line starts of the
-frame, or ``WIDTH`` + 3 where fewer than two lines were accepted. A line
-starts with the acceptance of its first pixel; the first line of a frame
-starts at the first edge, from that acceptance on, after which
-``s_axis_tready`` is high, so that a start of frame that waited for the
-previous frame's drain does not count its wait into the period (release 1.2;
-release 1.1 counts from the acceptance, and its two-line frames then lose the
-line rate after one output stall, interface specification, section Register
-map). The period counter runs ungated, so blanking longer than
-the pipeline does not stop it. A flush line that has no output credit when it
-is due starts as soon as credit returns.
+Each flush line starts one input line period, or ``WIDTH`` + 3 clocks where
+that is longer, after the previous line start, since a line cannot start
+before the previous line's ``WIDTH`` + 3 columns have passed. The period is
+the number of clocks between the last two line starts of the frame, or
+``WIDTH`` + 3 where fewer than two lines were accepted. A line starts with the
+acceptance of its first pixel; the first line of a frame starts at the first
+edge, from that acceptance on, after which ``s_axis_tready`` is high, so that
+a start of frame that waited for the previous frame's drain does not count its
+wait into the period. When the first beat carries TLAST, the ready is low
+while line 0 is completed, and the period leaves out that completion. The
+period counter runs ungated, so blanking longer than the pipeline does not
+stop it. A flush line that has no output credit when it is due starts as soon
+as credit returns, and the next one follows a line period, or ``WIDTH`` + 3
+clocks where that is longer, after that start.
 
 Latency
 -------

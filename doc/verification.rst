@@ -306,10 +306,17 @@ Not covered
   The bench reads the value from ``ID``, but 7 and 9 have not been run.
 * Latency is not checked for the repeated lines of a frame cut by a
   SHORT_FRAME. The interface specification (section Pixel output) starts
-  each one line period after the previous line start, but the block learns
-  of the cut only when the cutting TUSER arrives. From a source with a fixed
-  line period that is the clock on which the next line is due, and the first
-  repeated line then starts one clock late.
+  each one line period, or ``WIDTH`` + 3 clocks where that is longer, after
+  the previous line start, but the block learns of the cut only when the
+  cutting TUSER arrives. From a source with a fixed line period that is the
+  clock on which the next line is due, and the first repeated line then
+  starts one clock late.
+* The latency check places each flush line one measured line period after
+  the previous line start and does not apply the ``WIDTH`` + 3 floor of the
+  interface specification (section Pixel output). All latency runs pass, so
+  none of them has a frame with flush lines whose period is shorter than
+  ``WIDTH`` + 3, which TLAST on a frame's first beat gives; the floor is not
+  checked by the bench.
 * Scan shift, four-state reset behaviour and power are covered by their own
   scripts, not by this bench.
 
