@@ -47,6 +47,7 @@ rebuild_11  route     0       0       0.268     0.079     0        0     831,218
 layout_12   route     0       0       0.194     0.050     0        0     847,965  2.455    release 1.2 layout
 slew_12     route     0       0       --        --        0        0     848,014  --       patches lost
 release_12  route     0       0       0.194     0.050     0        0     848,014  2.455    release 1.2
+clean_12    route     0       0       0.194     0.050     0        0     848,014  2.455    both, clean checkout
 =========== ========= ======= ======= ========= ========= ======== ===== ======== ======== =====================
 
 ``cts_3`` and ``cts_4`` are in the clock trunk record (``cts_2``). The result
@@ -156,3 +157,9 @@ check had failed on them; its hold and clock figures were not kept.
 ``release_12`` follows every extraction with a detailed route, and its
 sign-off passes with ``--record`` and with ``--release``; its hold figures
 are sign-off's and its clock figure the own insertion delay script's.
+``clean_12`` is both releases built from a clean checkout of ``6f51588``
+with an empty build folder by the two halves of ``make signoff``, the flows
+side by side, then ``signoff run --release`` for each: SIGNOFF PASS for
+both, with final databases byte for byte those of ``release_11`` and
+``release_12`` (record ``release_1_2``, section Clean-checkout rebuild). The
+row gives release 1.2's figures.

@@ -6,8 +6,9 @@ Memory self-test) and three repairs of the stream input (record Release 1.2
 layout, section Stream input repairs). This record covers the route stage
 that mends the first layout's transition miss, and the sign-off of its
 result: ``signoff`` with ``--record`` and with ``--release`` both end in
-SIGNOFF PASS. It was built in the working tree, not from a clean checkout
-(section What was not run).
+SIGNOFF PASS. It was first built in the working tree; a later build of both
+releases from a clean checkout with an empty build folder gave the same
+final databases and SIGNOFF PASS again (section Clean-checkout rebuild).
 
 All runs are on 8 threads, in the working tree of the same machine as record
 Release 1.2 layout, so the stages before the route (synthesis to CTS, of
@@ -159,12 +160,59 @@ On the second try's GDS (SHA-256 ``c027009b...``), outside ``make signoff``:
 The layout picture is runs/routed_1_2.png (flow/image.tcl on the second
 try's final database).
 
+Clean-checkout rebuild
+----------------------
+
+A fresh clone of commit ``6f51588``, with its build folder linked to an
+empty folder, on the same machine. ``make signoff`` runs its two halves one
+after the other; here they ran as separate make commands, all on 8 threads:
+
+* ``make signoff-1-1 FLOW_CORES=8 SIGNOFF_CORES=8`` (release 1.1: flow,
+  hand-off views, ``signoff``, own measurements and their bad inputs) and
+  ``make memtest-final memtest-handoff FLOW_CORES=8`` (release 1.2's patched
+  sources, flow and hand-off views) side by side from 20:12 UTC;
+* ``make signoff-memtest FLOW_CORES=8 SIGNOFF_CORES=8`` once release 1.1's
+  final database was there, since release 1.2's ``[frozen]`` check reads it.
+  Its flow stages were found done by their input hashes and did not run
+  again;
+* then ``signoff run signoff/hoverla_shp.toml --release -j 8`` and
+  ``signoff run signoff/hoverla_shp_memtest.toml --release -j 8``, each with
+  its own ``--out`` folder.
+
+=============================== ======================= =======================
+step                            release 1.1             release 1.2
+=============================== ======================= =======================
+synthesis to final database     60 min                  78 min (beside 1.1)
+hand-off views                  5 min                   8 min
+``signoff``, whole run          SIGNOFF PASS, 30        SIGNOFF PASS, 31
+                                passed, 23 min          passed, 24 min
+own measurements and bad        all pass, 31 bad        all pass, 31 bad
+inputs                          inputs rejected         inputs rejected
+make command                    exit 0, 113 min 30 s    exit 0 (flow 85 min
+                                                        15 s, sign-off part
+                                                        62 min 55 s)
+``signoff run --release``       SIGNOFF PASS, 30        SIGNOFF PASS, 31
+                                passed, record 19 of    passed, record 20 of
+                                19, 7 min 21 s          20, 8 min 16 s
+=============================== ======================= =======================
+
+The whole ``signoff`` of release 1.2 passed the record check (20 of 20
+against runs/signoff.csv) without ``--record``, so its figures equal those
+written at ``c410968``. Both releases' ``5_route.odb``, ``6_final.odb`` and
+``6_final.def`` are byte for byte those of the working-tree builds that
+signed off (release 1.1 ``6_final.odb`` SHA-256 ``dcbe22f7...``, release 1.2
+``ff104c5b...``), and the GDS files differ only in their date records (a
+record-by-record comparison with BGNLIB and BGNSTR left out). The hand-off
+Liberty, LEF, netlist and constraints are equal to the working tree's; the
+SPEFs differ in their date line only, and the power reports and manifests
+in paths, dates and commit. The own measurements printed the figures of
+section Own measurements.
+
 What was not run
 ----------------
 
-* No ``make signoff`` from a clean checkout of release 1.2: its stages
-  before the route came from the earlier build in the same working tree,
-  and the route stage and after ran on this tree's commits. The own key
-  ``release_1_2_clean_checkout`` in signoff/pending stands for it.
-* Release 1.1 was not built or signed off again here; its build folder is
-  the one of record Release 1.2 layout, section Release 1.1 rebuilt.
+* The strict antenna and density decks ran by hand on the working-tree
+  GDS only; the clean build's GDS equals it apart from dates.
+* ``make signoff`` was not run as one command: its two halves ran as
+  separate make commands, the flows side by side (section Clean-checkout
+  rebuild).

@@ -23,7 +23,10 @@ and meets its targets (Hoverla-SHP specification, section Idle power): idle
 [Release 1.1](runs/release_1_1.rst); the picture above is that run's final
 layout, and runs/signoff.csv holds that run's figures. Built again from
 this tree on a new machine, it signs off with the same figures (record
-Release 1.2 layout, section Release 1.1 rebuilt).
+Release 1.2 layout, section Release 1.1 rebuilt), and so it did again from a
+clean checkout of `6f51588` (record Release 1.2, section Clean-checkout
+rebuild: the same final database, `signoff --release` SIGNOFF PASS, record
+19 of 19).
 
 **Release 1.0 is commit `fc8648c`** (record [Release 1.0](runs/release_1.rst)),
 which stays buildable as it was. Its figures are in the second column of
@@ -41,8 +44,13 @@ signoff/hoverla_shp_memtest.toml. On its build in the working tree (route
 stage of commit `3fdfabf`), `signoff run --record` and `signoff run
 --release` at commit `c410968` both ended in SIGNOFF PASS, and every own
 script passed (record [Release 1.2](runs/release_1_2.rst); picture
-runs/routed_1_2.png). It has not yet been built and signed off from a clean
-checkout, which release 1.1 was; that stays open (section Release 1.2).
+runs/routed_1_2.png). From a clean checkout of commit `6f51588` with an
+empty build folder, the two halves of `make signoff` (`make signoff-1-1`,
+then `make signoff-memtest`, the two flows side by side, 8 threads each)
+built both releases again with final databases byte for byte those that
+signed off, every own script passing, and `signoff run --release` gave
+SIGNOFF PASS for each (record Release 1.2, section Clean-checkout rebuild).
+The commits after `6f51588` change documents only.
 Release 1.1's figures below are unchanged by it: release 1.1's RTL,
 testbench and constraints are those of `e723e71`, its flow files differ only
 in a comment and in the folder that the hand-off power run starts from, and
@@ -172,10 +180,12 @@ Done and run:
   input at a cumulative ratio of 201.8 against 200 (section Status, weak
   points).
 
-Open (signoff/pending, own key `release_1_2_clean_checkout`): release 1.2
-has not been built by `make signoff` from a clean checkout with an empty
-build folder, as release 1.1 was; its sign-off ran on the working tree's
-build.
+Built again from a clean checkout of `6f51588` with an empty build folder:
+the same final database (SHA-256 `ff104c5b...`), `signoff` SIGNOFF PASS (31
+passed, record 20 of 20, without `--record`), every own script passing and
+every bad input rejected, and `signoff run --release` SIGNOFF PASS (31
+passed). `make signoff` was not run as one command there: its two halves ran
+as separate make commands, release 1.2's flow beside release 1.1's.
 
 ## Status
 
@@ -190,9 +200,9 @@ their agreement check, the integration notes, the idle power breakdown
 The RTL and the testbench are frozen (section RTL freeze); release 1.2's
 changes to them are patches in eco/.
 
-Closed for release 1.2: its layout and its sign-off (section Release 1.2).
-Open: release 1.2's clean-checkout rebuild, the one row of signoff/pending,
-under a project key; neither release's configuration has anything pending.
+Closed for release 1.2: its layout, its sign-off and its rebuild from a
+clean checkout (section Release 1.2). signoff/pending is empty: neither
+release's configuration has anything pending.
 
 Not checked, or checked by hand only:
 
